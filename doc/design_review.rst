@@ -1,0 +1,136 @@
+..
+   -----------------------------------------------------------------------------
+   design_review.rst : review findings against the plan and their cover
+   -----------------------------------------------------------------------------
+
+=============
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by reviewers who had no part in it, each working concrete cases through
+it. A second reading of the plan and the requirements added cases S1 to S5. The
+findings, their fixes and the test or run that covers each are listed in the
+following table. Run names are those of the testbench (``+test=NAME``), the
+formal proof and the flow.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The view clock gate was on only while the view was enabled and a
+       record or readout ran, so the 512-cycle bank clear after reset never
+       advanced and the block hung from power-up
+     - High
+     - The gate enable, computed in ungated logic, also covers the clear, any
+       sample or hit in the view's pipeline and the readout of its plane. A
+       disabled view gives no pacing credit
+     - TBD
+   * - R2
+     - Toggle handshakes misbehave when one domain alone is reset: stale or
+       reloaded settings and a false interrupt
+     - High
+     - Four-phase level handshakes, and receivers that leave reset
+       acknowledge an already-high request without acting
+     - TBD
+   * - R3
+     - A second setting write 40 ns after the first can change a value while
+       the core copies it (R 0x0FF to 0x100 loaded as 0x1FF)
+     - High
+     - A setting write is held with pready low while a fetch is in flight
+     - TBD
+   * - R4
+     - A setting change in mid-record leaves the CIC combs on the old grid and
+       loses a sample at the new rate
+     - High
+     - Settings are fetched at the start of each record only
+     - TBD
+   * - R5
+     - A readout and a record meet on port 1 of a bank, losing hits and beats
+     - High
+     - A command runs only between records after the drain, and a record
+       waits while one runs
+     - TBD
+   * - R6
+     - With the byte lane at column[1:0], hits two cycles apart read the word
+       that port 0 writes in the same cycle
+     - High
+     - Bank column[1:0], byte row[1:0], word {row[5:2], column[6:2]}, and the
+       bank asserts that no read meets a write
+     - TBD
+   * - R7
+     - The spine could not hold the datapath at the plan's size (about 225%
+       density)
+     - High
+     - Regions sized from the cells placed in them, log_row moved into its
+       cluster's channel
+     - TBD
+   * - R8
+     - The outline did not give 42% in the base and 48% at most in the deep
+       revision
+     - High
+     - The deep revision takes its strip from the east part of the spine, and
+       the outline is solved from the measured cell area
+     - TBD
+   * - R9
+     - The SRAM supply rings are fenced by the macro's own obstructions below
+       met5, so a grid that stops at met4 cannot reach them
+     - High
+     - Each SRAM's met4 ring stripes are brought out as block supply pins
+     - TBD
+   * - R10
+     - A throughput figure over either view fails a correct design at unequal
+       R
+     - Medium
+     - The figure is measured with both views at the same R
+     - TBD
+   * - R11
+     - Two read-address bits leave on the port 0 edge, and the channels are
+       narrower than the 60 um seen to route
+     - Low
+     - None in the plan. The first global route decides the channel widths
+     - TBD
+   * - S1
+     - clk_core is a divide by three, so its high phase is 4 or 8 ns. With the
+       fall at 8 ns the bank's read path has about 2.9 ns, not 4.9 ns
+     - High
+     - Every SRAM read word is registered with no logic in front, the
+       increment takes a full cycle and port 0 writes at E3. The functional
+       constraints place the fall at 8 ns
+     - TBD
+   * - S2
+     - Settings fetched only after TLAST make every change one record late,
+       and with both views disabled the port never reaches a TLAST
+     - High
+     - Settings are fetched when a record's first sample waits. With both
+       views disabled a record is accepted and discarded
+     - TBD
+   * - S3
+     - presetn just before the core copies a fetch leaves a mixed copy in
+       effect
+     - High
+     - The core holds its request four cycles after copying and uses the copy
+       only if the synchronized acknowledge stayed high, else it fetches again
+     - TBD
+   * - S4
+     - A reset of only the receiving side of a four-phase crossing repeats an
+       old command or event
+     - High
+     - A receiver leaving reset acknowledges an already-high request without
+       acting. A core reset cancels every command, and command writes while
+       the core is not ready end with pslverr
+     - TBD
+   * - S5
+     - The outcome of several commands pending at the end of a record is not
+       defined
+     - Medium
+     - One pending bit per command and plane, a fixed order (main readout,
+       zoom readout, main clear, zoom clear), and no effect from repeating a
+       pending command
+     - TBD
