@@ -187,8 +187,9 @@ The registers are in the pclk domain and are reached over APB4. Addresses are
 byte addresses of 32-bit words, and paddr[1:0] is ignored. pstrb selects the
 bytes that a write changes. pprot is ignored. A read or write of an address
 that is not listed completes with pslverr high, reads as zero and changes
-nothing. A write to a read-only field is ignored. Every transfer without wait
-states takes the usual two cycles. The registers are listed in the following
+nothing. A write to a read-only field is ignored. A transfer takes the usual two
+cycles without wait states, except a setting write during a settings fetch and
+the first transfer after presetn (section 4). The registers are listed in the following
 table.
 
 .. list-table:: Register map
@@ -383,8 +384,10 @@ of each reset alone is given in the following table.
      - The core discards the copy and fetches again, so the record runs with
        the reset values
    * - The first access after a reset
-     - After presetn, an APB transfer in the first pclk cycle after release
-       completes normally. After rst_core_n, the record and readout ports
+     - After presetn, an APB transfer that starts in the first pclk cycle
+       after release is held with pready low until the register domain's
+       reset synchronizer has released it, at most three wait states, and
+       then completes normally. After rst_core_n, the record and readout ports
        accept nothing until STATUS[0] is high
 
 The core copies a fetch into a holding register, keeps its request high for

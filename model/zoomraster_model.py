@@ -17,7 +17,7 @@ and rounded, and none of their values lies near a rounding tie.
 import math
 from dataclasses import dataclass, field
 
-CIC_STAGES = 4
+CIC_STAGES = 3
 
 BINS = 256
 ROWS = 64

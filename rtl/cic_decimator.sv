@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module cic_decimator #(
-    parameter int STAGES = 4
+    parameter int STAGES = 3
 ) (
     input  logic        clk,
     input  logic        reset_n,

@@ -9,7 +9,7 @@ module clock_gate (
     output logic gated_clk
 );
 
-    sky130_fd_sc_hd__sdlclkp_4 cell (
+    sky130_fd_sc_hd__sdlclkp_4 gate_cell (
         .CLK  (clk),
         .GATE (enable),
         .SCE  (test_enable),

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module log_row #(
-    parameter int CIC_STAGES = 4
+    parameter int CIC_STAGES = 3
 ) (
     input  logic        clk,
     input  logic        reset_n,
