@@ -31,71 +31,71 @@ formal proof and the flow.
      - The gate enable, computed in ungated logic, also covers the clear, any
        sample or hit in the view's pipeline and the readout of its plane. A
        disabled view gives no pacing credit
-     - TBD
+     - reset_core (each view disabled, ready within 579 cycles), cases (readout of a disabled view, R_main 512 with zoom off and no stall)
    * - R2
      - Toggle handshakes misbehave when one domain alone is reset: stale or
        reloaded settings and a false interrupt
      - High
      - Four-phase level handshakes, and receivers that leave reset
        acknowledge an already-high request without acting
-     - TBD
+     - reset_core and reset_apb (each reset alone in mid-record after one and after two setting writes)
    * - R3
      - A second setting write 40 ns after the first can change a value while
        the core copies it (R 0x0FF to 0x100 loaded as 0x1FF)
      - High
      - A setting write is held with pready low while a fetch is in flight
-     - TBD
+     - settings_sweep (0x0FF to 0x100 back to back, clk_core phase in 1 ns steps)
    * - R4
      - A setting change in mid-record leaves the CIC combs on the old grid and
        loses a sample at the new rate
      - High
      - Settings are fetched at the start of each record only
-     - TBD
+     - settings_sweep (mid-record write of R at R 1,024), cases (mid_record)
    * - R5
      - A readout and a record meet on port 1 of a bank, losing hits and beats
      - High
      - A command runs only between records after the drain, and a record
        waits while one runs
-     - TBD
+     - cases (a record 10 cycles after a readout request, a readout during a record and in the cycle after TLAST), the view assertion of one port-1 requester per bank
    * - R6
      - With the byte lane at column[1:0], hits two cycles apart read the word
        that port 0 writes in the same cycle
      - High
      - Bank column[1:0], byte row[1:0], word {row[5:2], column[6:2]}, and the
        bank asserts that no read meets a write
-     - TBD
+     - cases (one_row, saturation), the bank proof (make proof), the bank assertions in every run
    * - R7
      - The spine could not hold the datapath at the plan's size (about 225%
        density)
      - High
      - Regions sized from the cells placed in them, log_row moved into its
        cluster's channel
-     - TBD
+     - Floorplan check after global placement: cell density per region
    * - R8
      - The outline did not give 42% in the base and 48% at most in the deep
        revision
      - High
      - The deep revision takes its strip from the east part of the spine, and
        the outline is solved from the measured cell area
-     - TBD
+     - Floorplan check: starting utilization of both revisions
    * - R9
      - The SRAM supply rings are fenced by the macro's own obstructions below
        met5, so a grid that stops at met4 cannot reach them
      - High
      - Each SRAM's met4 ring stripes are brought out as block supply pins
-     - TBD
+     - check_power_grid at the power-grid stage in CI
    * - R10
      - A throughput figure over either view fails a correct design at unequal
        R
      - Medium
      - The figure is measured with both views at the same R
-     - TBD
+     - cases (unequal_r), the pacing check of every run
    * - R11
      - Two read-address bits leave on the port 0 edge, and the channels are
        narrower than the 60 um seen to route
      - Low
      - None in the plan. The first global route decides the channel widths
-     - TBD
+     - Open. Decided by the first global route
    * - S1
      - clk_core is a divide by three, so its high phase is 4 or 8 ns. With the
        fall at 8 ns the bank's read path has about 2.9 ns, not 4.9 ns
@@ -103,21 +103,21 @@ formal proof and the flow.
      - Every SRAM read word is registered with no logic in front, the
        increment takes a full cycle and port 0 writes at E3. The functional
        constraints place the fall at 8 ns
-     - TBD
+     - cases at a 4 ns high phase and commands at 8 ns, placed timing with the fall at 8 ns
    * - S2
      - Settings fetched only after TLAST make every change one record late,
        and with both views disabled the port never reaches a TLAST
      - High
      - Settings are fetched when a record's first sample waits. With both
        views disabled a record is accepted and discarded
-     - TBD
+     - every case (settings written before each record), commands (a record with both views off)
    * - S3
      - presetn just before the core copies a fetch leaves a mixed copy in
        effect
      - High
      - The core holds its request four cycles after copying and uses the copy
        only if the synchronized acknowledge stayed high, else it fetches again
-     - TBD
+     - reset_apb (presetn swept over a fetch: reset values or written values, never mixed)
    * - S4
      - A reset of only the receiving side of a four-phase crossing repeats an
        old command or event
@@ -125,7 +125,7 @@ formal proof and the flow.
      - A receiver leaving reset acknowledges an already-high request without
        acting. A core reset cancels every command, and command writes while
        the core is not ready end with pslverr
-     - TBD
+     - reset_core and reset_apb (resets swept over a command and a done event), commands (pslverr while not ready)
    * - S5
      - The outcome of several commands pending at the end of a record is not
        defined
@@ -133,4 +133,4 @@ formal proof and the flow.
      - One pending bit per command and plane, a fixed order (main readout,
        zoom readout, main clear, zoom clear), and no effect from repeating a
        pending command
-     - TBD
+     - commands (four commands pending with repeats, run in order, each done once)

@@ -189,7 +189,7 @@ bytes that a write changes. pprot is ignored. A read or write of an address
 that is not listed completes with pslverr high, reads as zero and changes
 nothing. A write to a read-only field is ignored. A transfer takes the usual two
 cycles without wait states, except a setting write during a settings fetch and
-the first transfer after presetn (section 4). The registers are listed in the following
+transfers in the first cycles after presetn (section 4). The registers are listed in the following
 table.
 
 .. list-table:: Register map
@@ -241,7 +241,7 @@ table.
      - RO
      - 0
      - [0] core ready, [1] record running, [2] command running,
-       [3] settings fetch in flight, [7:4] CIC_STAGES
+       [3] settings fetch answered, [7:4] CIC_STAGES
    * - 0x020
      - IRQ_ENABLE
      - RW
@@ -254,7 +254,16 @@ table.
      - [0] record done, [1] main readout done, [2] zoom readout done,
        [3] main clear done, [4] zoom clear done
 
-irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. Fields not named
+STATUS[0] is low from rst_core_n until the bank clear after it has ended.
+STATUS[1] is high from the start of a record, after its settings fetch, until
+its drain has ended. STATUS[2] is high while a command runs, and the bank clear
+after a reset shows only as STATUS[0] low. STATUS[3] is high from the register
+domain's answer to a settings fetch until the core withdraws the request.
+
+irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. An event in the
+same cycle as a write of one to its IRQ_STATUS bit leaves the bit set. A
+record-done event of a record that ends before the register domain has taken
+the previous one is merged with it. Fields not named
 read as zero. The setting registers read back the value written, which is not
 necessarily the value in effect.
 
@@ -327,8 +336,10 @@ table.
    * - A setting write during a record
      - Taken at once into the register, in effect from the next record
    * - A setting write while a settings fetch is in flight
-     - Held with pready low until the fetch has ended, then taken. The fetch
-       copies the value from before the write
+     - Held with pready low from the register domain's answer until the core
+       withdraws the request, then taken. The fetch copies the value from
+       before the write. While the answer waits for pending commands, setting
+       writes are taken at once
    * - A readout or clear requested during a record
      - Pending until the record has ended and both views have drained
    * - A record arriving during a readout or clear
@@ -371,7 +382,10 @@ of each reset alone is given in the following table.
      - Both planes are cleared, every running or pending command is
        cancelled without a done event, a record in progress is abandoned with
        no record-done event, and the register settings are kept. The next
-       record fetches them again. STATUS[0] is low until the clear has ended
+       record fetches them again. STATUS[0] is low until the clear has ended.
+       Samples of the abandoned record that arrive after the clear are taken
+       as a new record, which ends at their rec_tlast and raises its own
+       record-done event
    * - A command written while STATUS[0] is low
      - Completes with pslverr high and has no effect
    * - presetn alone, in any state
@@ -381,16 +395,22 @@ of each reset alone is given in the following table.
        it fetched. A record-done event raised before presetn is released is
        lost
    * - presetn during a settings fetch
-     - The core discards the copy and fetches again, so the record runs with
-       the reset values
+     - Until the core's check of its copy has ended, the core discards the
+       copy and fetches again, so the record runs with the reset values.
+       After that the record keeps the copy it took
    * - The first access after a reset
-     - After presetn, an APB transfer that starts in the first pclk cycle
-       after release is held with pready low until the register domain's
-       reset synchronizer has released it, at most three wait states, and
-       then completes normally. After rst_core_n, the record and readout ports
+     - After presetn, transfers that start in the first three pclk cycles
+       after release can be held with pready low, at most three wait states
+       in all, while the register domain's reset synchronizer releases it.
+       They then complete normally, and a write in the first cycle takes
+       effect. After rst_core_n, the record and readout ports
        accept nothing until STATUS[0] is high
 
 The core copies a fetch into a holding register, keeps its request high for
 four more cycles, and uses the copy only if the synchronized acknowledge stayed
 high throughout. A presetn that resets the setting registers while the core is
-copying them therefore never leaves a mixed copy in effect.
+copying them therefore never leaves a mixed copy in effect. The register
+domain answers a fetch request that is already high when it leaves reset in
+the usual way, with the reset values, because a fetch creates no event. The
+core accepts commands only after its bank clear, so a command request raised
+against a stale ready level is never run.

@@ -13,11 +13,13 @@
 //                   with a record waiting, readout of a disabled view, valid gaps,
 //                   random back-pressure, 4 ns high phase of clk_core
 //   commands        pslverr while the core is not ready, commands pending together
-//                   (order, repeat), clears, a record with both views disabled
+//                   (order, repeat), clears, a record with both views disabled, a
+//                   main readout written while a zoom clear runs, STATUS[2]
 //   registers       reset values, masks, strobes, unlisted addresses, W1C, irq,
 //                   an access in the first pclk cycle after presetn
-//   settings_sweep  back-to-back setting writes around a fetch, clk_core phase
-//                   swept in 1 ns steps, a mid-record decimation write
+//   settings_sweep  main and zoom planes compared at an R of every bit length,
+//                   back-to-back setting writes around a fetch, clk_core phase
+//                   swept in 1 ns steps, a mid-record decimation write, STATUS[1]
 //   reset_core      rst_core_n alone: either view disabled, mid-record after one and
 //                   two writes, during a readout, a clear and pending commands, the
 //                   first cycle after release, swept over a fetch and a command
@@ -406,6 +408,44 @@ module zoomraster_tb;
             sample = 16'(random_word(STREAM_TEST));
             if (random_below(STREAM_TEST, 4) != 0)
                 sample[15:12] = 4'h0;
+            sample_store.push_back(sample);
+        end
+        return record;
+    endfunction
+
+    // Both mixers give the same output for this input, so the two planes must
+    // agree. On the I path x is nonzero only at even n (negative at n = 4k,
+    // positive at 4k + 2) and F is an odd multiple of 2^30, so the zoom phase
+    // index is 0 or 512 there. On the Q path x is nonzero only at odd n
+    // (positive at 4k + 1, negative at 4k + 3) and F is 2^30 - 1, so the index
+    // is 255 or 767. One factor is then S[255] = 32767 and the other S[0] = 101,
+    // both with signs that make the floor of each product, for |x| up to 40,
+    // exactly the main mixer's 8x, -8x or 0.
+    function automatic int add_alike_record(bit quadrature, int decimation, bit [31:0] level, int count);
+        int        record;
+        int        phase;
+        bit [15:0] sample;
+        record = record_sample_base.size();
+        record_settings.push_back(32'h3);
+        record_settings.push_back(32'(decimation - 1));
+        record_settings.push_back(32'(decimation - 1));
+        if (quadrature)
+            record_settings.push_back(32'h3FFF_FFFF);
+        else
+            record_settings.push_back(random_below(STREAM_TEST, 2) == 0 ? 32'h4000_0000 : 32'hC000_0000);
+        record_settings.push_back(level);
+        record_settings.push_back(level);
+        record_settings.push_back(32'(count));
+        record_sample_base.push_back(sample_store.size());
+        for (int n = 0; n < count; n++) begin
+            sample = 16'h0;
+            phase = (n + int'(quadrature)) % 4;
+            if (phase == 0)
+                sample[11:0] = 12'(-1 - random_below(STREAM_TEST, 40));
+            if (phase == 2)
+                sample[11:0] = 12'(1 + random_below(STREAM_TEST, 40));
+            if (random_below(STREAM_TEST, 4) == 0)
+                sample[15:12] = 4'(random_word(STREAM_TEST));
             sample_store.push_back(sample);
         end
         return record;
@@ -879,6 +919,14 @@ module zoomraster_tb;
             check_register(12'(4 * index), setting_shadow[index], what);
     endtask
 
+    // core ready and record running, no command or fetch answer
+    task automatic check_record_status(string what);
+        bit [31:0] value;
+        apb_read(ADDRESS_STATUS, value);
+        if (value[3:0] !== 4'b0011)
+            fail($sformatf("%s: STATUS reads 0x%08h during a record, expected bits [3:0] 0011", what, value));
+    endtask
+
     task automatic write_record_settings(int record);
         apb_acquire();
         for (int i = 0; i < 6; i++) begin
@@ -1146,6 +1194,20 @@ module zoomraster_tb;
         total = 0;
         for (int i = 0; i < PLANE_BEATS; i++)
             total += int'(plane_buffer[i][7:0]) + int'(plane_buffer[i][15:8]) + int'(plane_buffer[i][23:16]) + int'(plane_buffer[i][31:24]);
+        return total;
+    endfunction
+
+    function automatic int plane_rows_used();
+        int  total;
+        bit  used [64];
+        for (int row = 0; row < 64; row++)
+            used[row] = 1'b0;
+        for (int i = 0; i < PLANE_BEATS; i++)
+            if (plane_buffer[i] != 0)
+                used[63 - i / 32] = 1'b1;
+        total = 0;
+        for (int row = 0; row < 64; row++)
+            total += int'(used[row]);
         return total;
     endfunction
 
@@ -1630,6 +1692,50 @@ module zoomraster_tb;
             fail($sformatf("record with both views disabled stalled for %0d cycles", job_stalls[job]));
         readout(2'b11, "disabled views");
         compare_case(CASE_ZOOM_OFF, "disabled views");
+
+        // main readout written while a zoom clear runs
+        set_phase("main readout written while a zoom clear runs");
+        run_case_without_readout(CASE_MID_RECORD);
+        for (int b = 0; b < 5; b++)
+            events_before[b] = event_count[b];
+        event_log_bit.delete();
+        event_log_cycle.delete();
+        apb_write(ADDRESS_COMMAND, 32'h8);
+        found = 0;
+        for (int poll = 0; poll < 40 && found == 0; poll++) begin
+            apb_read(ADDRESS_STATUS, value);
+            if (value[2])
+                found = 1;
+        end
+        if (found == 0)
+            fail("STATUS[2] (command running) never rose during a zoom clear");
+        else if (value[3:0] !== 4'b0101)
+            fail($sformatf("STATUS reads 0x%08h during a zoom clear, expected bits [3:0] 0101", value));
+        apb_write(ADDRESS_COMMAND, 32'h1);
+        check_register(ADDRESS_COMMAND, 32'h9, "main readout written while a zoom clear runs");
+        wait_events(EVENT_ZOOM_CLEAR, events_before[EVENT_ZOOM_CLEAR] + 1, 4000, "zoom clear with a main readout written during it");
+        wait_beats(PLANE_BEATS, readout_limit(1), "main readout written during a zoom clear");
+        wait_events(EVENT_MAIN_READ, events_before[EVENT_MAIN_READ] + 1, 4000, "main readout written during a zoom clear");
+        wait_core_cycles(1500);
+        for (int b = 1; b < 5; b++)
+            if (event_count[b] != events_before[b] + int'(b == EVENT_MAIN_READ || b == EVENT_ZOOM_CLEAR))
+                fail($sformatf("IRQ_STATUS[%0d] raised %0d times for a zoom clear and a main readout written during it",
+                               b, event_count[b] - events_before[b]));
+        found = 0;
+        foreach (event_log_bit[i]) begin
+            if (event_log_bit[i] >= 1 && found < 2) begin
+                order[found] = event_log_bit[i];
+                found++;
+            end
+        end
+        if (found != 2 || order[0] != EVENT_ZOOM_CLEAR || order[1] != EVENT_MAIN_READ)
+            fail("a main readout written while a zoom clear ran did not finish after the clear");
+        if (beat_queue.size() != PLANE_BEATS)
+            fail($sformatf("zoom clear and main readout streamed %0d beats", beat_queue.size()));
+        check_register(ADDRESS_COMMAND, 32'h0, "pending bits after the clear and the readout");
+        take_plane("main plane read behind a zoom clear");
+        check_plane("main plane read behind a zoom clear", PLANE_EXPECTED, CASE_MID_RECORD * 2 * PLANE_BEATS);
+        readout_zero(2'b10, "zoom plane after its clear");
     endtask
 
     task automatic run_case_without_readout(int c);
@@ -1803,20 +1909,59 @@ module zoomraster_tb;
     // =========================================================================
 
     task automatic test_settings_sweep();
-        int  record;
-        int  probe;
-        int  job;
-        int  record_events;
-        int  main_spectra;
-        int  zoom_spectra;
-        bit  main_held;
-        bit  zoom_held;
-        int  held_points;
-        int  old_points;
-        int  new_points;
+        int        record;
+        int        probe;
+        int        job;
+        int        record_events;
+        int        main_spectra;
+        int        zoom_spectra;
+        bit        main_held;
+        bit        zoom_held;
+        int        held_points;
+        int        old_points;
+        int        new_points;
+        int        decimation;
+        int        half;
+        int        hits;
+        int        golden;
+        bit [31:0] value;
 
         source_gap_percent = 0;
         sink_ready_percent = 100;
+
+        // main and zoom views alike, one record for each bit length of R - 1
+        // The CIC output window is selected by that length, so every selection
+        // of both views is compared, on the I path and then on the Q path. Ten
+        // spectra a record fill the halfband.
+        for (int path = 0; path < 2; path++) begin
+            set_phase(path == 0 ? "main and zoom planes alike on the I path, R of every bit length"
+                                : "main and zoom planes alike on the Q path, R of every bit length");
+            record_events = event_count[EVENT_RECORD];
+            for (int length = 0; length <= 10; length++) begin
+                half = length == 0 ? 0 : 1 << (length - 1);
+                decimation = length == 0 ? 1 : half + 1 + random_below(STREAM_TEST, half);
+                record = add_alike_record(path == 1, decimation,
+                                          level_word(-50 + random_below(STREAM_TEST, 300), 8 + random_below(STREAM_TEST, 16)),
+                                          20 * decimation + random_below(STREAM_TEST, 2 * decimation));
+                write_record_settings(record);
+                job = make_job(record, 0, 1'b1);
+                wait_job_first_accept(job, longint'(READY_BOUND) + 4000, $sformatf("alike record at R %0d", decimation));
+                wait_core_cycles(8);
+                check_record_status($sformatf("alike record at R %0d", decimation));
+                wait_job_done(job, record_bound(record), $sformatf("alike record at R %0d", decimation));
+                wait_events(EVENT_RECORD, record_events + length + 1, 4000, $sformatf("alike record at R %0d", decimation));
+            end
+            readout(2'b11, "alike records");
+            take_plane("main plane of the alike records");
+            hits = plane_hits();
+            if (hits != 11 * 10 * 256)
+                fail($sformatf("main plane holds %0d hits after 11 records of ten spectra, expected %0d", hits, 11 * 10 * 256));
+            if (plane_rows_used() < 16)
+                fail($sformatf("alike records reached only %0d rows, too few for the plane comparison", plane_rows_used()));
+            golden = save_golden();
+            take_plane("zoom plane of the alike records");
+            check_plane("zoom plane against the main plane", PLANE_GOLDEN, golden);
+        end
 
         // R written in mid-record, both views at R 1024
         set_phase("decimation written in mid-record");
@@ -1829,8 +1974,12 @@ module zoomraster_tb;
             @(posedge clk_core);
         apb_write(ADDRESS_MAIN_DECIMATION, 32'h0);
         apb_write(ADDRESS_ZOOM_DECIMATION, 32'h0);
+        check_record_status("record at R 1024");
         wait_job_done(job, record_bound(record), "record at R 1024");
         wait_events(EVENT_RECORD, record_events + 1, 4000, "record at R 1024");
+        apb_read(ADDRESS_STATUS, value);
+        if (value[3:0] !== 4'b0001)
+            fail($sformatf("STATUS reads 0x%08h after the record-done event, expected bits [3:0] 0001", value));
         if (job_stalls[job] != 0)
             fail($sformatf("record at R 1024 stalled for %0d cycles after R 1 was written in mid-record", job_stalls[job]));
         readout(2'b11, "record at R 1024");

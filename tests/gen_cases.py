@@ -226,7 +226,15 @@ def unequal_r_case():
                  noise(generator, count, 200))
     second = make_record(generator, values, main_r=8, zoom_r=1, frequency=center,
                          main_level=(40, 11), zoom_level=(720, 15))
-    return [first, second]
+
+    # R - 1 of six bits on both views, which no other case reaches
+    count = 20 * 96
+    values = mix(tone(count, frequency_word(0.0021), 1500),
+                 tone(count, frequency_word(0.4118), 900),
+                 noise(generator, count, 200))
+    third = make_record(generator, values, main_r=40, zoom_r=48, frequency=center,
+                        main_level=(400, 12), zoom_level=(700, 15))
+    return [first, second, third]
 
 
 def zoom_off_case():

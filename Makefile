@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# Makefile : ZoomRaster build, checks and hand-off views
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+CONFIG      := signoff/zoomraster.toml
+REVISIONS   := base deep
+
+export TMPDIR := /tmp
+
+.PHONY: all ci model-test cases cases-check tables tables-check proof bench-signoff early signoff clean
+
+all: ci
+
+# ------------------------------------------------------------------------------
+# Reference model and cases
+# ------------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -v
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# the committed cases must equal a fresh run of their generator
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) tests/gen_cases.py --out build/cases
+	diff -r build/cases tests/cases
+
+# the generated ROM tables must equal a fresh run of their generators
+TABLES := rtl/nco_sine_table.sv rtl/twiddle_table.sv rtl/log_tables.sv
+
+tables:
+	$(PYTHON) scripts/gen_sine_table.py rtl/nco_sine_table.sv
+	$(PYTHON) scripts/gen_twiddle_table.py
+	$(PYTHON) scripts/gen_log_tables.py
+
+tables-check: tables
+	git diff --exit-code -- $(TABLES)
+
+# ------------------------------------------------------------------------------
+# Formal proof of the histogram bank
+# ------------------------------------------------------------------------------
+
+# sby resolves its file list from the folder it starts in
+proof:
+	mkdir -p build/formal
+	cd formal && for bank in bank0 bank1 bank2 bank3; do \
+	    sby -f -d ../build/formal/$$bank hist_bank.sby $$bank; \
+	done
+
+# ------------------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------------------
+
+bench-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4
+
+-include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci: model-test cases-check tables-check proof bench-signoff ci-flow
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,112 @@
+..
+   -----------------------------------------------------------------------------
+   verification.rst : ZoomRaster test plan, runs and known weaknesses
+   -----------------------------------------------------------------------------
+
+======================
+ZoomRaster verification
+======================
+
+1. Approach
+===========
+
+The reference model (model/zoomraster_model.py) is written from the
+specification in plain Python integers and gives the expected planes of every
+case in tests/cases. The self-checking testbench (tb/zoomraster_tb.sv) is
+written from the interface description, drives the block only through its
+ports, and compares every read-out plane beat by beat with the model's. The
+histogram bank, whose update loop is the hardest hazard of the design, is also
+proved with SymbiYosys for every hit sequence in the transform's column order.
+
+2. Model tests
+==============
+
+The model's own tests (``python3 -m unittest discover -s model``) check the
+tables, the mixer symmetry, the CIC identity at R = 1 and its gain, the
+halfband coefficients and DC gain, the normalization and clamp of the bin word,
+the level and droop tables, the row rule including STEP = 0, the column of a
+tone, saturation at 255, the independence of records and the readout order.
+Each test was seen to fail on a deliberately wrong model.
+
+3. Testbench runs
+=================
+
+The testbench has the runs in the following table, each selected by
+``+test=NAME``. Every run also checks the stream protocols, the readout framing,
+the rule that the record port pauses only at a sample that completes a
+decimated sample of a view with 2R below 257, and that rec_tready and
+plane_tvalid stay low during rst_core_n and the bank clear after it.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - workload
+     - The workload case with rec_tvalid held high, both planes, and the
+       figures spectrum_interval_cycles and record_stall_cycles
+   * - cases
+     - The cases unequal_r, mid_record, random, zoom_off and one_row in one
+       run: a readout in the cycle after TLAST, a record 10 cycles after a
+       readout request, a readout during a record, plane_tready held low with a
+       record waiting, a readout of a disabled view, valid gaps, random
+       back-pressure, a 4 ns high phase of clk_core
+   * - commands
+     - pslverr while the core is not ready, commands pending together in
+       order and repeated, a readout written while a clear runs, clears, a
+       record with both views disabled, an 8 ns high phase of clk_core
+   * - registers
+     - Reset values, field masks, byte strobes, unlisted addresses, W1C,
+       irq, an access in the first pclk cycle after presetn
+   * - settings_sweep
+     - Back-to-back setting writes around a fetch with the clk_core phase
+       swept in 1 ns steps, a decimation write in mid-record, both views
+       compared at an R of every bit length with inputs that make their mixer
+       outputs equal, STATUS during and after each record
+   * - reset_core
+     - rst_core_n alone: with either view disabled, in mid-record after one
+       and two setting writes, during a readout, a clear and pending
+       commands, in the first cycle after release, swept over a fetch, a
+       command and a done event
+   * - reset_apb
+     - presetn alone: in mid-record after one and two setting writes, during
+       a readout and pending commands, a lost record-done event, a fetch hit by
+       presetn (reset or written values, never mixed), swept over a fetch and a
+       command
+   * - reset_min
+     - Both resets at their minimum length of 80 ns, alone, together and
+       overlapping, from random traffic states, then the first accesses and a
+       case compared against the model. A second run uses another seed
+
+4. Formal proof
+===============
+
+``make proof`` runs formal/hist_bank.sby for each of the four banks (smtbmc
+with Z3, k-induction at depth 16). The harness sends hits in the transform's
+column order with any rows and gaps, tracks one word at a symbolic address, and
+compares its four counters with reference counts that saturate at 255. It
+proves that every hit is counted and that port 1 never reads the word port 0
+writes in the same cycle. With the bank's bypass removed the proof fails with a
+two-hit counterexample. The readout and clear paths are covered by simulation
+only.
+
+5. Known weaknesses
+===================
+
+The following points are not covered, or only partly.
+
+- The rule that no decimated sample waits while its transform is idle cannot
+  be seen at the ports. The spectrum interval is measured from the pacing of
+  rec_tready, which shows throughput only, so a design that delayed each
+  acceptance by a fixed number of cycles would still give 257.
+- Samples that arrive after the bank clear that follows a core reset in
+  mid-record are taken as a new record, as the interface states, but the
+  testbench stops its source at each reset and does not check this.
+- The readout and clear paths of the bank are not in the formal proof.
+- Two mutants of the sign-off's draw survive. One makes the register domain's
+  reset release bypass its synchronizer, which changes only the cycle in which
+  the first transfers after presetn complete, within the wait states that the
+  interface allows. The other removes the reset of the zoom view's hit
+  broadcast register, whose one stray hit after a core reset lands during the
+  bank clear and is overwritten by it. Neither changes an outcome that the
+  interface defines, so no test at the ports can catch them.
