@@ -20,7 +20,7 @@ module log_row #(
     output logic        busy
 );
 
-    localparam int LATENCY = 9;
+    localparam int LATENCY = 10;
 
     // -------------------------------------------------------------------------
     // Arithmetic helpers
@@ -62,31 +62,34 @@ module log_row #(
                        cross_row(value, 0) | cross_row(value, 7)};
     endfunction
 
-    // Five levels of carry-save adders, 16 rows down to 3
-    function automatic logic [2:0][27:0] reduce_rows(input logic [15:0][27:0] rows);
+    // Two levels of carry-save adders, 16 rows down to 8
+    function automatic logic [7:0][27:0] reduce_upper(input logic [15:0][27:0] rows);
         logic [10:0][27:0] level1;
-        logic [7:0][27:0]  level2;
-        logic [5:0][27:0]  level3;
-        logic [3:0][27:0]  level4;
         for (int g = 0; g < 5; g++) begin
             {level1[2 * g + 1], level1[2 * g]} = compress(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
         end
         level1[10] = rows[15];
         for (int g = 0; g < 3; g++) begin
-            {level2[2 * g + 1], level2[2 * g]} = compress(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+            {reduce_upper[2 * g + 1], reduce_upper[2 * g]} = compress(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
         end
-        level2[6] = level1[9];
-        level2[7] = level1[10];
+        reduce_upper[6] = level1[9];
+        reduce_upper[7] = level1[10];
+    endfunction
+
+    // Three more levels, 8 rows down to 3
+    function automatic logic [2:0][27:0] reduce_lower(input logic [7:0][27:0] rows);
+        logic [5:0][27:0] level3;
+        logic [3:0][27:0] level4;
         for (int g = 0; g < 2; g++) begin
-            {level3[2 * g + 1], level3[2 * g]} = compress(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+            {level3[2 * g + 1], level3[2 * g]} = compress(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
         end
-        level3[4] = level2[6];
-        level3[5] = level2[7];
+        level3[4] = rows[6];
+        level3[5] = rows[7];
         for (int g = 0; g < 2; g++) begin
             {level4[2 * g + 1], level4[2 * g]} = compress(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
         end
-        {reduce_rows[1], reduce_rows[0]} = compress(level4[0], level4[1], level4[2]);
-        reduce_rows[2] = level4[3];
+        {reduce_lower[1], reduce_lower[0]} = compress(level4[0], level4[1], level4[2]);
+        reduce_lower[2] = level4[3];
     endfunction
 
     // -------------------------------------------------------------------------
@@ -131,15 +134,15 @@ module log_row #(
 
     logic [13:0] magnitude_real;
     logic [13:0] magnitude_imag;
-    logic [3:0]  exponent [1:4];
-    logic [7:0]  index [1:4];
+    logic [3:0]  exponent [1:5];
+    logic [7:0]  index [1:5];
 
     always_ff @(posedge clk) begin
         magnitude_real <= bin_real[13] ? 14'd0 - bin_real : bin_real;
         magnitude_imag <= bin_imag[13] ? 14'd0 - bin_imag : bin_imag;
         exponent[1]    <= bin_exponent;
         index[1]       <= bin_index;
-        for (int s = 2; s <= 4; s++) begin
+        for (int s = 2; s <= 5; s++) begin
             exponent[s] <= exponent[s - 1];
             index[s]    <= index[s - 1];
         end
@@ -149,14 +152,24 @@ module log_row #(
     // Stage 2: squares as carry-save rows
     // -------------------------------------------------------------------------
 
-    logic [2:0][27:0] power_partial;
+    logic [7:0][27:0] power_rows;
 
     always_ff @(posedge clk) begin
-        power_partial <= reduce_rows({square_rows(magnitude_imag), square_rows(magnitude_real)});
+        power_rows <= reduce_upper({square_rows(magnitude_imag), square_rows(magnitude_real)});
     end
 
     // -------------------------------------------------------------------------
-    // Stage 3: power P
+    // Stage 3: rows reduced to three
+    // -------------------------------------------------------------------------
+
+    logic [2:0][27:0] power_partial;
+
+    always_ff @(posedge clk) begin
+        power_partial <= reduce_lower(power_rows);
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage 4: power P
     // -------------------------------------------------------------------------
 
     logic [27:0] power_sum;
@@ -170,7 +183,7 @@ module log_row #(
     end
 
     // -------------------------------------------------------------------------
-    // Stage 4: leading one and the six bits below it
+    // Stage 5: leading one and the six bits below it
     // -------------------------------------------------------------------------
 
     logic [27:0] above_one;
@@ -207,7 +220,7 @@ module log_row #(
     end
 
     // -------------------------------------------------------------------------
-    // Stage 5: log2 in 1/64 units and the droop
+    // Stage 6: log2 in 1/64 units and the droop
     // -------------------------------------------------------------------------
 
     logic [5:0]  logarithm;
@@ -215,28 +228,28 @@ module log_row #(
     logic [11:0] log_power;
     logic [6:0]  droop_total;
     logic        zero;
-    logic [6:0]  column [5:LATENCY];
+    logic [6:0]  column [6:LATENCY];
 
     log_tables tables (
         .fraction  (fraction),
-        .bin_index (index[4]),
+        .bin_index (index[5]),
         .logarithm (logarithm),
         .droop     (droop)
     );
 
     // L2 = 64 (q + 2e) + LOGT[f], the table value never reaches 64
     always_ff @(posedge clk) begin
-        log_power   <= {6'(position) + {1'b0, exponent[4], 1'b0}, logarithm};
+        log_power   <= {6'(position) + {1'b0, exponent[5], 1'b0}, logarithm};
         droop_total <= 7'(CIC_STAGES * droop);
         zero        <= power_zero;
-        column[5]   <= {~index[4][7], index[4][6:1]};
-        for (int s = 6; s <= LATENCY; s++) begin
+        column[6]   <= {~index[5][7], index[5][6:1]};
+        for (int s = 7; s <= LATENCY; s++) begin
             column[s] <= column[s - 1];
         end
     end
 
     // -------------------------------------------------------------------------
-    // Stage 6: d = level + N DT - REF, and d - 64 STEP
+    // Stage 7: d = level + N DT - REF, and d - 64 STEP
     // -------------------------------------------------------------------------
 
     // Both are (771 L2 + offset * 1024) >> 10, since the offsets have no
@@ -278,7 +291,7 @@ module log_row #(
     end
 
     // -------------------------------------------------------------------------
-    // Stages 7 to 9: division by STEP, two quotient bits a stage
+    // Last three stages: division by STEP, two quotient bits a stage
     // -------------------------------------------------------------------------
 
     // Radix 4 with the multiples 1, 2 and 3 of STEP compared at once, so a
