@@ -11,7 +11,7 @@ REVISIONS   := base deep
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test cases cases-check tables tables-check proof bench-signoff early signoff clean
+.PHONY: all ci early model-test cases cases-check tables tables-check proof bench-signoff early signoff clean
 
 all: ci
 
@@ -60,13 +60,20 @@ proof:
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
--include flow/flow.mk
+include flow/flow.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-test cases-check tables-check proof bench-signoff ci-flow
+PLACED_GP := build/flow/results/sky130hd/zoomraster/base/3_3_place_gp.odb
+
+# constraints and taps of the globally placed base revision, every mode and corner
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_GP) -j 4
+
+ci: model-test cases-check tables-check proof bench-signoff ci-flow xcheck early
 
 clean:
 	rm -rf build/*

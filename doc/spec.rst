@@ -436,3 +436,92 @@ Each crossing between the domains is a four-phase request and acknowledge on
 levels, each level passing a sync_bit at the receiver, and each is bounded by a
 maximum delay of one clk_core period. The behaviour at each reset is given in
 the interface description.
+
+8. Floorplan
+============
+
+8.1 Outline and regions
+-----------------------
+
+The outline is an L with its long leg along the south edge and the notch at
+the north-east corner, where the control subsystem of the chip sits. The ten
+SRAMs stand in slots. The histogram banks of each view form a 2 x 2 cluster in
+rows r1 and r2, main in the west half and zoom in the east half, and the two
+transform memories stand in row r3 of the west leg. A logic band, the spine,
+runs across the full width between rows r2 and r3, and its east part lies
+under the notch.
+
+Row r1 is R0 and row r2 is MX, so that port 1 of every bank faces the
+cluster's channel between the rows, where the banks' update logic and the
+view's log_row are placed. The east column of each cluster is mirrored (MY and
+R180). The transform memories are MX, so that their read ports face the spine.
+No macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above
+a multiple of 6.9 um.
+
+Each region is sized from the synthesized cell area of the units placed in it:
+the spine at a starting density of 65% and the channels that carry macro pins
+at 45%. Channels where macro pins face each other are 60 um wide. The outline
+is then solved for a starting utilization, the synthesized cell area over the
+core area less the macros, of 42%. The script narrows the channels along the
+core edge, from 40 um to a floor of 20 um, until the target is reached or the
+floor stops it. The derived sizes are given in the following table, from the
+first synthesis at CIC_STAGES = 3 (480,656 um2 of cells).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - base
+     - deep
+   * - Die
+     - 2962.86 x 1588.48 um
+     - 2962.86 x 1588.48 um
+   * - Notch edge of the core, y
+     - 1134.24 um
+     - 1068.96 um
+   * - Spine height under the notch
+     - 208.84 um
+     - 143.56 um
+   * - Edge, cluster and north channels
+     - 20.22, 66.46, 29.74 um
+     - 20.22, 66.46, 29.74 um
+   * - Starting utilization
+     - 41.90%
+     - 45.78%
+
+Both outlines stop at the 20 um floor of the edge channels, 0.1 point below
+the 42% target, and no smaller outline keeps the plan's channel widths. The
+deep revision moves the notch's south edge down by 4% of the block height,
+rounded up to 24 rows (65.28 um), over the notch's full width. The strip comes
+from the east part of the spine, which keeps room for apb_regs, the readout and
+the zoom banks' write ports. No macro moves. The same scripts build both
+revisions from the notch depth alone.
+
+8.2 Pins
+--------
+
+The pins are placed by edge, as listed in the interface description: the
+record port, clk_core and rst_core_n on the west edge in met3, the readout on
+the east edge below the notch in met3, the APB port, irq, pclk and presetn on
+the notch's south-facing edge in met2, and scan and test on the south edge in
+met2. In the deep revision the west, east and south pins keep their positions
+and layers, and the notch pins keep their order and layer and move down with
+the edge.
+
+8.3 Power grid
+--------------
+
+The grid has met1 rails and met4 straps, and the met4 straps are the block's
+supply pins (VPWR and VGND), where the chip's met5 grid lands. No shape is above
+met4, and signals are routed on met1 to met4. The SRAMs' supply rings are
+fenced by their own obstructions on met1 to met4 and can only be reached from
+met5, so each SRAM's met4 ring stripes are also block supply pins (vccd1 on
+VPWR, vssd1 on VGND), and the chip's met5 grid feeds them directly.
+
+9. Test structures
+==================
+
+Full scan has eight chains stitched by location, seven on clk_core and one on
+pclk. No chain mixes clocks or ends on a synchronizer's first stage. The view
+clock gates take scan_en as their test enable, and test_mode holds the SRAM
+chip selects off and bypasses the reset synchronizers.

@@ -1,0 +1,172 @@
+# -----------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan and placement of both revisions
+# -----------------------------------------------------------------------------
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+VIEWS_DIR    ?= $(FLOW_BUILD)/views
+REVISION     ?= base
+NUM_CORES    ?= 8
+
+# Each revision runs on its own eight cores, so both can run side by side.
+FLOW_CPUS_base ?= 0-7
+FLOW_CPUS_deep ?= 7-14
+FLOW_CPUS      ?= $(FLOW_CPUS_$(REVISION))
+
+NOTCH_DEEPENING_base = 0
+NOTCH_DEEPENING_deep = 0.04
+
+SRAM_NAME     = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS    = $(VIEWS_DIR)/$(SRAM_NAME).lef $(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SYNTH_RESULTS = $(FLOW_BUILD)/results/sky130hd/zoomraster/synth
+RESULTS       = $(FLOW_BUILD)/results/sky130hd/zoomraster/$(REVISION)
+NETLIST       = $(SYNTH_RESULTS)/1_2_yosys.v
+
+ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) \
+       NUM_CORES=$(NUM_CORES)
+ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENING_$(REVISION)) \
+       SYNTH_NETLIST_FILES=$(NETLIST)
+
+.PHONY: flow-views flow-synth flow-floorplan flow-place flow-global-place flow-check flow-timing flow-picture ci-flow
+
+# -----------------------------------------------------------------------------
+# SRAM views for the flow
+# -----------------------------------------------------------------------------
+
+# Every input pin gets an antenna gate area, which the shipped LEF lacks.
+$(VIEWS_DIR)/$(SRAM_NAME).lef: $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+	mkdir -p $(@D)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+# The 0.04 ns slew limit on address and mask pins, which no cell meets, goes.
+# The SDC's limit applies there instead.
+$(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	grep -v 'max_transition *: *0.04 *;' $< > $@
+
+flow-views: $(SRAM_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Synthesis, one netlist for both revisions
+# -----------------------------------------------------------------------------
+
+flow-synth: $(SRAM_VIEWS)
+	$(ORFS) FLOW_VARIANT=synth synth
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement of one revision, REVISION=base or deep
+# -----------------------------------------------------------------------------
+
+# Each stage is a file that depends on the one before and on its own hooks,
+# so a run restarts from the stage that changed. The ORFS targets would start
+# over from the netlist copy every time.
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,config.mk outline.tcl pins.tcl scan_replace.tcl macros.tcl \
+                  keepouts.tcl pdn.tcl grid_pins.tcl grid_check.tcl)
+PLACE_HOOKS     = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/notch.tcl
+LEGALIZE_HOOKS  = $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl
+
+SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(FLOW_DIR)/config.mk \
+               $(PROJECT_ROOT)/constraints/func.sdc
+
+# A stamp holds the digest of a stage's inputs and is rewritten only when that
+# digest changes, so a stage is redone when its inputs' content changes, not
+# their dates (a fresh checkout dates every file anew).
+define content_stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha1sum > $@.$$$$; \
+	cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_RESULTS)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(content_stamp)
+
+$(RESULTS)/floorplan.inputs: $(FLOORPLAN_HOOKS) FORCE
+	$(content_stamp)
+
+$(RESULTS)/place.inputs: $(PLACE_HOOKS) FORCE
+	$(content_stamp)
+
+$(RESULTS)/legalize.inputs: $(LEGALIZE_HOOKS) FORCE
+	$(content_stamp)
+
+$(NETLIST): $(SYNTH_RESULTS)/synth.inputs $(SRAM_VIEWS)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-synth
+
+# The flow's copy of the SDC is taken with the netlist.
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SRAM_VIEWS)
+	$(ORFS_REVISION) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(RESULTS)/floorplan.inputs
+	$(ORFS_REVISION) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/place.inputs
+	$(ORFS_REVISION) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS_REVISION) do-3_4_place_resized
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inputs
+	$(ORFS_REVISION) do-3_5_place_dp do-3_place do-3_place.sdc
+
+flow-floorplan: $(RESULTS)/2_floorplan.odb
+
+flow-global-place: $(RESULTS)/3_3_place_gp.odb
+
+flow-place: $(RESULTS)/3_place.odb
+
+STAGE   ?= 3_place
+MODE    ?= func
+SC_LIBS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+flow-check:
+	status=0; CHECK_DB=$(RESULTS)/$(STAGE).odb CHECK_OUTLINE=$(RESULTS)/2_0_outline.tcl \
+	CHECK_CONFIG=$(FLOW_DIR)/config.mk CHECK_SDC=$(PROJECT_ROOT)/constraints/$(MODE).sdc \
+	CHECK_REVISION=$(REVISION) \
+	SLOW_LIB_FILES="$(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	FAST_LIB_FILES="$(SC_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(NUM_CORES) \
+	    $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(RESULTS)/$(STAGE).$(MODE).check.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^check_floorplan|^Error' $(RESULTS)/$(STAGE).$(MODE).check.log || true; exit $$status
+
+# Slack and worst paths of a stage in one mode, MODE=func or shift.
+flow-timing:
+	FLOW_HOME=$(FLOW_HOME) SCRIPTS_DIR=$(FLOW_HOME)/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(subst /results/,/reports/,$(RESULTS)) LOG_DIR=$(subst /results/,/logs/,$(RESULTS)) \
+	OBJECTS_DIR=$(subst /results/,/objects/,$(RESULTS)) CORNERS="slow fast" OPENROAD_HIERARCHICAL=0 PLATFORM=sky130hd \
+	SLOW_LIB_FILES="$(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	FAST_LIB_FILES="$(SC_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	BLOCK_SDC=$(PROJECT_ROOT)/constraints/$(MODE).sdc STAGE=$(STAGE) \
+	taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/timing_report.tcl \
+	    > $(RESULTS)/$(STAGE).$(MODE).timing.rpt 2>&1
+	grep -E '^(worst slack|tns)' $(RESULTS)/$(STAGE).$(MODE).timing.rpt
+
+# -----------------------------------------------------------------------------
+# CI: the base revision through global placement
+# -----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk $(NETLIST)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-global-place REVISION=base
+	$(MAKE) -f $(FLOW_DIR)/flow.mk flow-check REVISION=base STAGE=3_3_place_gp
+
+# -----------------------------------------------------------------------------
+# Layout picture of a stage, PICTURE=path.png
+# -----------------------------------------------------------------------------
+
+PICTURE        ?= $(RESULTS)/$(STAGE).png
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_LEFS  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                 $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+flow-picture:
+	echo 'read_db $(RESULTS)/$(STAGE).odb; write_def $(RESULTS)/$(STAGE).def' > $(RESULTS)/picture.tcl
+	openroad -exit -no_init $(RESULTS)/picture.tcl > /dev/null
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(RESULTS)/$(STAGE).def $(PICTURE) \
+	    $(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM_NAME).lef

@@ -1,0 +1,8 @@
+run,revision,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+P1,base,3_4_place_resized,2.395,0,0.041,0.10,,
+P3,deep,3_place,0.488,0,0.065,0.19,,
+P4,base,3_place,1.715,0,0.063,0.22,,573553
+P4,deep,3_place,-0.010,-0.1,0.054,0.22,,574422
+P4,base,4_cts,0.013,0,0.148,0.22,,
+P5,base,3_place,1.710,0,0.063,0.22,,573462
+P5,deep,3_place,0.073,0,0.058,0.22,,574360
