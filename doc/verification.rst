@@ -90,8 +90,23 @@ writes in the same cycle. With the bank's bypass removed the proof fails with a
 two-hit counterexample. The readout and clear paths are covered by simulation
 only.
 
-5. Known weaknesses
-===================
+5. Own checks of the netlist and layout
+=======================================
+
+Three scripts cover what the sign-off command does not trace. ``make xcheck``
+simulates the RTL and the synthesized netlist in Icarus with four-state values
+and fails if any control output (rec_tready, plane_tvalid, plane_tlast,
+plane_tuser, pready, pslverr, irq) is unknown in any cycle after both resets
+have been held for 80 ns and released. ``make scan-flush`` traces the eight
+chains of a placed netlist and shifts a random pattern through each in shift
+mode, and fails on a broken, forked or mixed-clock chain or on any mismatch.
+``make compare-pins`` holds the west, east and south pins of the two revisions
+equal and the notch pins to their order and layer. Each was seen to fail on a
+damaged input: a control register without its reset, a cut scan connection,
+and a moved pin.
+
+6. Known weaknesses
+====================
 
 The following points are not covered, or only partly.
 
