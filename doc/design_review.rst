@@ -95,7 +95,8 @@ formal proof and the flow.
        narrower than the 60 um seen to route
      - Low
      - None in the plan. The first global route decides the channel widths
-     - Open. Decided by the first global route
+     - Open. The first global route (run G1) overflowed in the cluster
+       channels and over the SRAMs, so the channels must be sized for wiring
    * - S1
      - clk_core is a divide by three, so its high phase is 4 or 8 ns. With the
        fall at 8 ns the bank's read path has about 2.9 ns, not 4.9 ns

@@ -6,3 +6,4 @@ P4,deep,3_place,-0.010,-0.1,0.054,0.22,,574422
 P4,base,4_cts,0.013,0,0.148,0.22,,
 P5,base,3_place,1.710,0,0.063,0.22,,573462
 P5,deep,3_place,0.073,0,0.058,0.22,,574360
+G1,base,5_1_grt (failed GRT-0229; slack after CTS),0.033,0,0.150,not removed,,

@@ -14,8 +14,10 @@ revisions (`base` and `deep`) from one netlist.
 *Base revision after placement (run P5). The SRAMs are grey, and blue shows the
 density of standard cells. The notch is at the north-east corner.*
 
-**The design is not signed off.** It has been placed in both revisions. Clock
-tree synthesis, routing, GDS and the full `signoff run` are the next step.
+**The design is not signed off.** It has been placed in both revisions. The
+first clock tree met timing, but the first global route overflowed (run G1), so
+the macro channels must be widened for wiring before routing, GDS and the full
+`signoff run`.
 
 ## Targets and results
 
@@ -34,7 +36,7 @@ Each figure names the run that made it (records in `runs/`).
 | Line and branch coverage | 90% | 99.5% and 98.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved in order | P5, make compare-pins |
-| Routing on met1 to met4, DRC, LVS | clean | not yet routed | |
+| Routing on met1 to met4, DRC, LVS | clean | first global route overflows in the cluster channels and over the SRAMs | G1 |
 | Static IR drop | 3% per rail | not yet measured | |
 
 ## Tools
