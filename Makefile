@@ -11,7 +11,8 @@ REVISIONS   := base deep
 
 export TMPDIR := /tmp
 
-.PHONY: all ci early model-test cases cases-check tables tables-check proof bench-signoff early signoff clean
+.PHONY: all ci early model-test cases cases-check tables tables-check proof bench-signoff early signoff clean \
+        signoff-layouts
 
 all: ci
 
@@ -62,6 +63,43 @@ bench-signoff:
 
 include flow/flow.mk
 include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Full sign-off of both revisions from a clean checkout
+# ------------------------------------------------------------------------------
+
+FLOW_RESULTS := build/flow/results/sky130hd/zoomraster
+
+# Both revisions are built side by side on their own cores, then judged one
+# after the other, and the own checks run on the final layouts.
+signoff-layouts:
+	$(MAKE) -f flow/flow.mk $(NETLIST)
+	$(MAKE) -j 2 signoff-layout-base signoff-layout-deep
+
+signoff-layout-%:
+	$(MAKE) -f flow/flow.mk flow-final REVISION=$*
+
+signoff-run-%:
+	$(SIGNOFF) run $(CONFIG) -D variant=$* -j 4 --out build/signoff/zoomraster-$* \
+	    2>&1 | tee build/signoff/zoomraster-$*.log
+
+signoff-own-%:
+	$(MAKE) utilization REVISION=$* LAYOUT_DB=$(FLOW_RESULTS)/$*/6_final.odb
+	$(MAKE) clock-tree REVISION=$* LAYOUT_DB=$(FLOW_RESULTS)/$*/6_final.odb \
+	    SPEF_SLOW=build/signoff/zoomraster-$*/parasitics/ss_100C_1v60.spef \
+	    SPEF_FAST=build/signoff/zoomraster-$*/parasitics/ff_n40C_1v95.spef
+	$(MAKE) scan-flush SCAN_DB=$(FLOW_RESULTS)/$*/6_final.odb CHECKS_BUILD=build/checks/$*
+
+signoff: signoff-layouts
+	mkdir -p build/signoff
+	status=0; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) signoff-run-$$revision || status=1; \
+	    $(MAKE) signoff-own-$$revision || status=1; \
+	done; \
+	$(MAKE) compare-pins PINS_BASE=$(FLOW_RESULTS)/base/6_final.odb PINS_DEEP=$(FLOW_RESULTS)/deep/6_final.odb || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/base/6_final.v || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

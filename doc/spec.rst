@@ -459,13 +459,16 @@ No macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above
 a multiple of 6.9 um.
 
 Each region is sized from the synthesized cell area of the units placed in it:
-the spine at a starting density of 65% and the channels that carry macro pins
-at 45%. Channels where macro pins face each other are 60 um wide. The outline
-is then solved for a starting utilization, the synthesized cell area over the
-core area less the macros, of 42%. The script narrows the channels along the
-core edge, from 40 um to a floor of 20 um, until the target is reached or the
-floor stops it. The derived sizes are given in the following table, from the
-first synthesis at CIC_STAGES = 3 (480,656 um2 of cells).
+the spine at a starting density of 55% and the cluster channels at 45%.
+Channels where macro pins face each other are 60 um wide, the cluster channels
+80 um high, the channels along the core edge 40 um, and the north channel,
+which takes the write ports of the transform memories, 60 um. Because the SRAMs
+block met1 to met4, every wire between the units and to the SRAM ports passes
+through these channels, and their widths are set by global routing, not by
+cell area. Outlines at 42% starting utilization left global routing with
+22,000 to 59,000 units of overflow. The derived sizes are given in the
+following table, from the first synthesis at CIC_STAGES = 3 (480,656 um2 of
+cells).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -474,28 +477,28 @@ first synthesis at CIC_STAGES = 3 (480,656 um2 of cells).
      - base
      - deep
    * - Die
-     - 2962.86 x 1588.48 um
-     - 2962.86 x 1588.48 um
+     - 3002.42 x 1689.12 um
+     - 3002.42 x 1689.12 um
    * - Notch edge of the core, y
-     - 1134.24 um
-     - 1068.96 um
+     - 1204.96 um
+     - 1136.96 um
    * - Spine height under the notch
-     - 208.84 um
-     - 143.56 um
+     - 245.06 um
+     - 177.06 um
    * - Edge, cluster and north channels
-     - 20.22, 66.46, 29.74 um
-     - 20.22, 66.46, 29.74 um
+     - 40.00, 80.26, 61.38 um
+     - 40.00, 80.26, 61.38 um
    * - Starting utilization
-     - 41.90%
-     - 45.78%
+     - 32.78%
+     - 35.21%
 
-Both outlines stop at the 20 um floor of the edge channels, 0.1 point below
-the 42% target, and no smaller outline keeps the plan's channel widths. The
-deep revision moves the notch's south edge down by 4% of the block height,
-rounded up to 24 rows (65.28 um), over the notch's full width. The strip comes
-from the east part of the spine, which keeps room for apb_regs, the readout and
-the zoom banks' write ports. No macro moves. The same scripts build both
-revisions from the notch depth alone.
+Starting utilization is the synthesized cell area over the core area less the
+macros. It misses the specified 42%, and the floorplan scripts still compute
+the target and report the miss. The deep revision moves the notch's south edge
+down by 4% of the block height, rounded up to 25 rows (68.00 um), over the
+notch's full width. The strip comes from the east part of the spine, which
+keeps room for apb_regs, the readout and the zoom banks' write ports. No macro
+moves. The same scripts build both revisions from the notch depth alone.
 
 8.2 Pins
 --------

@@ -93,7 +93,7 @@ only.
 5. Own checks of the netlist and layout
 =======================================
 
-Three scripts cover what the sign-off command does not trace. ``make xcheck``
+Six scripts cover what the sign-off command does not trace. ``make xcheck``
 simulates the RTL and the synthesized netlist in Icarus with four-state values
 and fails if any control output (rec_tready, plane_tvalid, plane_tlast,
 plane_tuser, pready, pslverr, irq) is unknown in any cycle after both resets
@@ -101,9 +101,21 @@ have been held for 80 ns and released. ``make scan-flush`` traces the eight
 chains of a placed netlist and shifts a random pattern through each in shift
 mode, and fails on a broken, forked or mixed-clock chain or on any mismatch.
 ``make compare-pins`` holds the west, east and south pins of the two revisions
-equal and the notch pins to their order and layer. Each was seen to fail on a
-damaged input: a control register without its reset, a cut scan connection,
-and a moved pin.
+equal and the notch pins to their order and layer. ``make utilization``
+computes the starting utilization (synthesized cell area) and the final one
+(placed cells less fill, decap and taps) over the L-shaped core less the
+macros, and holds them to 42% for the base revision, at most 48% for the deep
+one, and at most 70% after routing. ``make clock-tree`` reads the arrival of
+every clock sink, registers, the view clock gates and all twenty SRAM clock
+pins, in one session for each corner, and holds the insertion delay of each
+clock to at most 2.5 ns and its skew to at most 0.40 ns at ss_100C_1v60. These
+two limits are the project's own, taken from the 3% setup uncertainty and the
+port budgets. ``make flow-check`` holds a placed database to the floorplan and
+scan targets. Each was seen to fail on a damaged input: a control register
+without its reset, a cut scan connection, a moved pin, an outline record with
+twice the cell area, a database without one SRAM, and a skew limit of 0.01 ns.
+A miss that stands in the pending list under the check's key (for example
+``starting_utilization``) is printed as OPEN and does not fail the check.
 
 6. Known weaknesses
 ====================

@@ -78,10 +78,10 @@ export TNS_END_PERCENT   = 100
 # Placement
 # -----------------------------------------------------------------------------
 
-# The target follows the revision's free area, a quarter of the way from the
-# lowest feasible density to full, since a fixed 0.60 lies below the lowest
-# feasible one of both revisions.
-export PLACE_DENSITY_LB_ADDON = 0.25
+# The target sits just above the lowest feasible density of each revision, so
+# the spine is filled evenly. At a quarter of the way to full, the spine was
+# packed to 80% in places and global routing overflowed there (run R1).
+export PLACE_DENSITY_LB_ADDON = 0.05
 
 # Placement diverged near an overflow of 0.19 in every run, at targets from
 # 0.60 to 0.85, with and without the channel blockages and timing-driven
@@ -107,4 +107,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Routing
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
+
+# A few hundred overflowing edges are left to detailed routing, which has
+# the real tracks, rather than stopping the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# The stock antenna round after global routing has no margin, so the hook
+# above takes its place.
+export SKIP_ANTENNA_REPAIR = 1

@@ -30,7 +30,8 @@ ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLO
 ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENING_$(REVISION)) \
        SYNTH_NETLIST_FILES=$(NETLIST)
 
-.PHONY: flow-views flow-synth flow-floorplan flow-place flow-global-place flow-check flow-timing flow-picture ci-flow
+.PHONY: flow-views flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route \
+        flow-final flow-route-probe flow-check flow-timing flow-picture ci-flow
 
 # -----------------------------------------------------------------------------
 # SRAM views for the flow
@@ -114,6 +115,53 @@ $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inputs
 	$(ORFS_REVISION) do-3_5_place_dp do-3_place do-3_place.sdc
 
+# -----------------------------------------------------------------------------
+# Clock tree, routing and the final layout of one revision
+# -----------------------------------------------------------------------------
+
+CTS_HOOKS      = $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
+ROUTE_HOOKS    = $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl
+FINAL_OUTPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+
+$(RESULTS)/cts.inputs: $(CTS_HOOKS) FORCE
+	$(content_stamp)
+
+$(RESULTS)/route.inputs: $(ROUTE_HOOKS) FORCE
+	$(content_stamp)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.inputs
+	$(ORFS_REVISION) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/route.inputs
+	$(ORFS_REVISION) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_REVISION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS_REVISION) do-finish do-gds
+
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+
+flow-cts: $(RESULTS)/4_cts.odb
+
+flow-global-route: $(RESULTS)/5_1_grt.odb
+
+flow-route: $(RESULTS)/5_route.odb
+
+flow-final: $(FINAL_OUTPUTS)
+
+# Global route of the legalized placement alone, to judge a floorplan before
+# the clock tree is built. ADJUSTMENTS overrides layers, e.g. "met1 0.2".
+ADJUSTMENTS ?=
+
+flow-route-probe:
+	PROBE_DB=$(RESULTS)/3_place.odb PROBE_REPORT=$(RESULTS)/probe_congestion.rpt PROBE_ADJUSTMENTS="$(ADJUSTMENTS)" \
+	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(RESULTS) MIN_ROUTING_LAYER=met1 MIN_CLK_ROUTING_LAYER=met3 MAX_ROUTING_LAYER=met4 \
+	taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/route_probe.tcl \
+	    > $(RESULTS)/probe_route.log 2>&1
+	grep -A9 'GRT-0096' $(RESULTS)/probe_route.log
+
 flow-floorplan: $(RESULTS)/2_floorplan.odb
 
 flow-global-place: $(RESULTS)/3_3_place_gp.odb
@@ -128,12 +176,12 @@ SRAM_LIB = $(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
 flow-check:
 	status=0; CHECK_DB=$(RESULTS)/$(STAGE).odb CHECK_OUTLINE=$(RESULTS)/2_0_outline.tcl \
 	CHECK_CONFIG=$(FLOW_DIR)/config.mk CHECK_SDC=$(PROJECT_ROOT)/constraints/$(MODE).sdc \
-	CHECK_REVISION=$(REVISION) \
+	CHECK_REVISION=$(REVISION) CHECK_PENDING=$(PROJECT_ROOT)/signoff/pending \
 	SLOW_LIB_FILES="$(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	FAST_LIB_FILES="$(SC_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
 	taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(NUM_CORES) \
 	    $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(RESULTS)/$(STAGE).$(MODE).check.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL) |^check_floorplan|^Error' $(RESULTS)/$(STAGE).$(MODE).check.log || true; exit $$status
+	grep -E '^(PASS|FAIL|OPEN) |^check_floorplan|^Error' $(RESULTS)/$(STAGE).$(MODE).check.log || true; exit $$status
 
 # Slack and worst paths of a stage in one mode, MODE=func or shift.
 flow-timing:

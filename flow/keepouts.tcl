@@ -24,8 +24,9 @@ proc partial_blockage {x1 y1 x2 y2 density} {
 # -----------------------------------------------------------------------------
 
 # The channels beside the macros carry their side pins and the wires that go
-# round them, and no unit is sized into them. The placer would fill them with
-# logic that belongs in the cluster channels and the spine.
+# round them, and no unit is sized into them. They are still held at 45%, not
+# emptied. With room for 10% only, the units packed the cluster channel and
+# global routing overflowed there seven times as much (runs R4 and R5).
 set channel_density 45.0
 foreach row {1 2} {
     set y1 $outline(row$row)
@@ -42,6 +43,12 @@ set y2 [expr {$y1 + $height}]
 partial_blockage $outline(core_left) $y1 $outline(column0) $y2 $channel_density
 partial_blockage [expr {$outline(column0) + $width}] $y1 $outline(column1) $y2 $channel_density
 partial_blockage [expr {$outline(column1) + $width}] $y1 $outline(notch_left) $y2 $channel_density
+
+# The cluster channels hold the banks and the level rows of their view. Left
+# open, they took half of each CIC, whose buses then crossed row 2 through
+# the column channels (run G1).
+set cluster_bottom [expr {$outline(row1) + $height}]
+partial_blockage $outline(core_left) $cluster_bottom $outline(core_right) $outline(row2) $channel_density
 
 # The south and north channels carry the port 0 buses of rows 1 and 3.
 partial_blockage $outline(core_left) $outline(core_bottom) $outline(core_right) $outline(row1) $channel_density

@@ -6,7 +6,13 @@
 # Rules
 # -----------------------------------------------------------------------------
 
-# Edge channels, where macro pins face the core edge, are 20 to 40 um wide.
+# Edge channels, where macro pins face the core edge, are 40 um wide, and the
+# north channel, which takes the transform memories' write ports, is as wide
+# as a facing channel. The cluster channels are 80 um high, where the last
+# overflow lay at 66 um (run R4). The spine starts at 55%. Narrower edge channels and a
+# spine at 65% left global routing 22,000 to 40,000 units of overflow, most of
+# it on wires pushed over the row 3 macros and into the notch (runs G1, R1 to
+# R3), so the outline starts below the 42% target.
 array set ::rule {
     site_width         0.46
     row_height         2.72
@@ -15,10 +21,12 @@ array set ::rule {
     macro_grid         6.9
     macro_top_offset   0.8
     widest_edge        40.0
-    narrowest_edge     20.0
+    narrowest_edge     40.0
     facing_channel     60.0
+    north_channel      60.0
+    cluster_channel    80.0
     shortest_row       14.0
-    spine_density      0.65
+    spine_density      0.55
     channel_density    0.45
     target_utilization 0.42
     deep_utilization   0.48
@@ -108,7 +116,7 @@ proc slots {edge spine_area cluster_area} {
     dict set shape core_bottom $bottom
     dict set shape row1 [macro_row [expr {$bottom + $edge}]]
     set cluster_need [expr {$cluster_area / ($::rule(channel_density) * [dict get $shape cluster_width])}]
-    dict set shape row2 [macro_row [expr {[dict get $shape row1] + $::rule(macro_height) + max($facing, $cluster_need)}]]
+    dict set shape row2 [macro_row [expr {[dict get $shape row1] + $::rule(macro_height) + max($facing, $::rule(cluster_channel), $cluster_need)}]]
     dict set shape spine_bottom [expr {[dict get $shape row2] + $::rule(macro_height)}]
     set spine_need [expr {$spine_area / ($::rule(spine_density) * $core_width)}]
     set spine_top [snap_up [expr {[dict get $shape spine_bottom] + $spine_need}] $::rule(row_height)]
@@ -120,7 +128,7 @@ proc slots {edge spine_area cluster_area} {
 proc outline_of {shape row3 extra_rows deepening} {
     set row_height   $::rule(row_height)
     set notch_bottom [snap_down $row3 $row_height]
-    set north_edge   [expr {$row3 + $::rule(macro_height) + [dict get $shape edge]}]
+    set north_edge   [expr {$row3 + $::rule(macro_height) + max([dict get $shape edge], $::rule(north_channel))}]
     set core_top     [expr {[snap_up $north_edge $row_height] + $extra_rows * $row_height}]
     set die_height   [expr {$core_top + $::rule(margin_y)}]
     set strip        [snap_up [expr {$deepening * $die_height}] $row_height]

@@ -7,3 +7,10 @@ P4,base,4_cts,0.013,0,0.148,0.22,,
 P5,base,3_place,1.710,0,0.063,0.22,,573462
 P5,deep,3_place,0.073,0,0.058,0.22,,574360
 G1,base,5_1_grt (failed GRT-0229; slack after CTS),0.033,0,0.150,not removed,,
+R1,base,3_place + global route (adjustments 0.45/0.35/0.10/0.10),,,,39673,,
+R1b,base,3_place of R1 + global route (flat 0.20),,,,22246,,
+R2,base,3_place (routability-driven) + global route,,,,59028,,
+R3,base,3_place (density 0.75) + global route,,,,35707,,
+R4,base,3_place (outline at 33.72%) + global route,,,,9190,,
+R4b,base,3_place of R4 + global route (adjustments 0.30/0.25/0.10/0.10),,,,2096,,
+R5,base,3_place (channels at 10%) + global route (0.30/0.25/0.10/0.10),,,,15731,,

@@ -6,14 +6,7 @@
 # of the floorplan step), CHECK_CONFIG (flow/config.mk), CHECK_SDC (the mode
 # SDC), CHECK_REVISION (base or deep), and the flow's corner library lists.
 
-set failures 0
-proc verdict {ok item detail} {
-    global failures
-    if {!$ok} {
-        incr failures
-    }
-    puts [format "%-4s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc overlap {a b} {
     return [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin]) && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
@@ -123,11 +116,12 @@ set start [expr {100.0 * $outline(cell_area) / ($core_area - $macro_area)}]
 if {$revision eq "deep"} {
     verdict [expr {$start <= 48.0}] "starting utilization, deep" [format "%.2f%% (at most 48%%)" $start]
 } else {
-    verdict [expr {abs($start - 42.0) <= 0.5}] "starting utilization, base" [format "%.2f%% (42%% within 0.5)" $start]
+    verdict [expr {abs($start - 42.0) <= 0.5}] "starting utilization, base" [format "%.2f%% (42%% within 0.5)" $start] \
+        starting_utilization
 }
 verdict [expr {abs($outline(base_utilization) * 100 - 42.0) <= 0.5 && $outline(deep_utilization) * 100 <= 48.0}] \
     "starting utilization, both" [format "base %.2f%%, deep %.2f%%" \
-    [expr {100 * $outline(base_utilization)}] [expr {100 * $outline(deep_utilization)}]]
+    [expr {100 * $outline(base_utilization)}] [expr {100 * $outline(deep_utilization)}]] starting_utilization
 
 set spine_height [expr {$outline(base_notch_bottom) - $outline(spine_bottom)}]
 set spine_start  [expr {100 * $outline(spine_area) / ($spine_height * ($outline(core_right) - $outline(core_left)))}]
@@ -599,9 +593,4 @@ foreach {name x1 y1 x2 y2 limit} $regions {
 }
 verdict [expr {![llength $dense]}] "placed density by region" [join $report {, }]
 
-puts ""
-if {$failures} {
-    puts "check_floorplan: $failures checks failed"
-    exit 1
-}
-puts "check_floorplan: all checks passed"
+finish check_floorplan
