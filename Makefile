@@ -63,6 +63,7 @@ bench-signoff:
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Full sign-off of both revisions from a clean checkout
@@ -79,8 +80,10 @@ signoff-layouts:
 signoff-layout-%:
 	$(MAKE) -f flow/flow.mk flow-final REVISION=$*
 
+# RECORD=1 renews runs/signoff.csv, which the check 'record' compares with.
 signoff-run-%:
-	$(SIGNOFF) run $(CONFIG) -D variant=$* -j 4 --out build/signoff/zoomraster-$* \
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) -D variant=$* -j 4 --out build/signoff/zoomraster-$* $(if $(RECORD),--record) \
 	    2>&1 | tee build/signoff/zoomraster-$*.log
 
 signoff-own-%:
@@ -96,6 +99,7 @@ signoff: signoff-layouts
 	for revision in $(REVISIONS); do \
 	    $(MAKE) signoff-run-$$revision || status=1; \
 	    $(MAKE) signoff-own-$$revision || status=1; \
+	    $(MAKE) handoff REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) compare-pins PINS_BASE=$(FLOW_RESULTS)/base/6_final.odb PINS_DEEP=$(FLOW_RESULTS)/deep/6_final.odb || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/base/6_final.v || status=1; \

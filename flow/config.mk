@@ -109,11 +109,17 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
 
+# The repair on global-route parasitics reroutes its nets incrementally,
+# which had not ended after 30 minutes in the congested channels (run R6).
+# Timing is repaired after the tree and by the ECO on the routed layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # A few hundred overflowing edges are left to detailed routing, which has
 # the real tracks, rather than stopping the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
-# The stock antenna round after global routing has no margin, so the hook
-# above takes its place.
-export SKIP_ANTENNA_REPAIR = 1
+# Antennas are repaired after detailed routing only, in two rounds at most,
+# since each round routes the design again.
+export SKIP_ANTENNA_REPAIR         = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -2,9 +2,7 @@
 # handoff_timing.tcl : port timing model of one corner
 # -----------------------------------------------------------------------------
 
-# One corner per session: with several loaded, write_timing_model gives every
-# view the slow corner's clock-to-output, which hides hold misses in the fast
-# view.
+# Inputs
 foreach name {HANDOFF_DB HANDOFF_LIBERTY HANDOFF_SDC HANDOFF_LIBRARY HANDOFF_MODEL} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "Error: $name is not set"
@@ -23,6 +21,9 @@ foreach file [concat $::env(HANDOFF_LIBERTY) $::env(HANDOFF_DB) $::env(HANDOFF_S
 # Libraries and layout
 # -----------------------------------------------------------------------------
 
+# Each session loads one corner. With several loaded, write_timing_model gives
+# every view the slow corner's clock-to-output, which hides hold misses in the
+# fast view.
 foreach library $::env(HANDOFF_LIBERTY) {
     read_liberty $library
 }
@@ -53,12 +54,11 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # write_timing_model adds each input's driving cell to its arcs, and the clock
-# port's to every arc of the block. The SDC's drivers are therefore replaced
-# by none after it is read. set_drive 0 and set_input_transition 0 leave the
-# driving cell in place and change nothing in the model.
+# port's to every arc of the block. The SDC's driving cells are therefore
+# removed once it is read, by the command behind set_driving_cell given no
+# cell. set_drive 0 and set_input_transition 0 leave the cell in place.
 foreach port [all_inputs] {
-    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] \
-        [sta::parse_min_max_all_flags {}]
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
 }
 
 # The SDC's set_load came after the parasitics, and loads set that late are
@@ -69,6 +69,7 @@ load_parasitics $spef
 # Timing model
 # -----------------------------------------------------------------------------
 
+# Slack as loaded
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name [[ord::get_db_block] getName] $::env(HANDOFF_MODEL)

@@ -1,9 +1,8 @@
 # -----------------------------------------------------------------------------
-# post_grt.tcl : antenna repair on the global routes
+# post_grt.tcl : antenna report on the global routes
 # -----------------------------------------------------------------------------
 
-# A margin of 30% covers the wires that detailed routing lengthens, so the
-# later rounds after detailed routing find little.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Diodes inserted here must be routed again incrementally, which had not
+# ended after 15 minutes in the congested channels (run R6). Antennas are
+# repaired after detailed routing instead, and only reported here.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

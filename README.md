@@ -14,10 +14,15 @@ revisions (`base` and `deep`) from one netlist.
 *Base revision after placement (run P5). The SRAMs are grey, and blue shows the
 density of standard cells. The notch is at the north-east corner.*
 
-**The design is not signed off.** It has been placed in both revisions. The
-first clock tree met timing, but the first global route overflowed (run G1), so
-the macro channels must be widened for wiring before routing, GDS and the full
-`signoff run`.
+**The design is not signed off.** The first full pass (run R6) takes both
+revisions from one netlist through the clock tree, routing and GDS. Its misses
+stand in `signoff/pending`. The largest is the outline. The ten SRAMs block
+met1 to met4 over 71% of the core, and no outline at the specified 42%
+starting utilization could be routed (runs G1 and R1 to R5), so the channels
+were widened and the base revision starts at 32.78%.
+
+The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded in `runs/`.
 
 ## Targets and results
 
@@ -27,16 +32,17 @@ Each figure names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Setup of clk_core and pclk, ss_100C_1v60, placed with ideal clocks | within 5% of 12.0 ns (-0.60 ns) | base +1.710 ns, deep +0.073 ns | P5 |
 | Hold at ss and ff | 0 or more after repair | base +0.063 ns, deep +0.058 ns before hold repair | P5 |
-| Starting utilization | base 42%, deep at most 48% | base 41.90%, deep 45.78% | P5 |
+| Starting utilization | base 42%, deep at most 48% | base 32.78%, deep 35.21% | R6 |
 | Cells | 38,000 planned, 76,000 ceiling | 66,720 synthesized at CIC_STAGES = 3 | S1 |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
-| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | signoff --early on P5 base |
+| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | signoff --early on R6 base |
 | Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains of 235 to 1,083 flops shift their full length | P5 base, make scan-flush |
 | Line and branch coverage | 90% | 99.5% and 98.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved in order | P5, make compare-pins |
-| Routing on met1 to met4, DRC, LVS | clean | first global route overflows in the cluster channels and over the SRAMs | G1 |
+| Global route on met1 to met4 | no overflow | base 2,081, deep 8,197, left to detailed routing | R6 |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core 6.906 ns, 1.394 ns over registers and SRAMs | R6 base, make clock-tree |
 | Static IR drop | 3% per rail | not yet measured | |
 
 ## Tools
@@ -57,10 +63,14 @@ function checks (lock, design, bench, coverage, mutants), synthesizes and
 globally places the base revision with the floorplan check, runs the four-state
 reset check, and runs `signoff --early` on the placed database.
 
-Other targets: `make flow-place REVISION=base|deep` places a revision,
-`make flow-check` holds a placed database to the floorplan and scan targets,
-and `make scan-flush` and `make compare-pins` run the scan shift and the pin
-comparison between revisions.
+`make signoff` builds both revisions from the netlist to GDS, runs `signoff`
+on each, runs the own checks on the final layouts (scan shift, four-state
+reset check, utilization, clock tree, pin comparison) and writes the hand-off
+views (`make handoff REVISION=base|deep`: GDS, LEF abstract, Liberty models of
+three corners, netlist, SPEF, SDC and pin list). It takes hours and runs
+outside CI. Single stages: `make -f flow/flow.mk flow-place|flow-cts|
+flow-global-route|flow-route|flow-final REVISION=base|deep`, and
+`make flow-check` holds a placed database to the floorplan and scan targets.
 
 ## Repository
 
