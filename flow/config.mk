@@ -119,7 +119,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
-# Antennas are repaired after detailed routing only, in two rounds at most,
-# since each round routes the design again.
-export SKIP_ANTENNA_REPAIR         = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Detailed routing stops after three rounds. Each round took 15 minutes on
+# eight threads and the second still left 57,000 violations in the congested
+# channels (run R6), so the first pass ends dirty and reports them.
+export DETAILED_ROUTE_END_ITERATION = 3
+
+# Antennas are not repaired in the first pass. Diodes inserted after global
+# routing had not been rerouted after 15 minutes, and each round after
+# detailed routing routes the design again.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
