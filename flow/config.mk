@@ -129,3 +129,14 @@ export DETAILED_ROUTE_END_ITERATION = 3
 # detailed routing routes the design again.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# -----------------------------------------------------------------------------
+# Final report and GDS
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
+
+# The platform names its supplies VDD and VSS, and this block VPWR and VGND.
+# Static drop is judged by sign-off, so the flow's own analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -138,10 +138,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/route.inputs
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_REVISION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/final.inputs: $(FLOW_DIR)/pre_final.tcl FORCE
+	$(content_stamp)
+
+# The GDS is written last, so a stage that stops half way is redone.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(RESULTS)/final.inputs
 	$(ORFS_REVISION) do-finish do-gds
 
-$(RESULTS)/6_final.gds $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
 
 flow-cts: $(RESULTS)/4_cts.odb
 

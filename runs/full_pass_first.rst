@@ -94,3 +94,37 @@ Four steps of the stock flow did not end or stopped, and each was changed:
 * The antenna repair after global routing inserted 2,217 diodes, whose
   incremental reroute had not ended after 15 minutes. Antennas are repaired
   after detailed routing instead, in two rounds at most.
+
+3. Detailed route
+=================
+
+Detailed routing was stopped after four rounds (``DETAILED_ROUTE_END_ITERATION
+= 3``), since the count fell slowly in the congested spine:
+
+.. code-block:: text
+
+   base   round 0   77,021 violations
+          round 1   52,192
+          round 2   49,070
+          round 3   21,365      antennas: 552 nets, 781 pins
+
+The final report of the base revision lists 16,834 places. Nearly all are met1
+shorts and spacing in the spine, on the nets of the two sliding DFTs and the
+zoom view's sine table:
+
+.. code-block:: text
+
+   8,436 Short met1        15,204 spine         7,845 main_view/transform
+   5,216 Metal Spacing met1   695 over the SRAMs 7,601 zoom_view/transform
+   1,189 Short met2           555 cluster        2,301 zoom_view/mixer_select
+     980 Metal Spacing met2                      1,713 zoom_view/transform/twiddle
+
+Global routing had seen only 2,081 units of overflow. The violations lie where
+the pins are densest, in the multipliers and adders of the transforms, which
+the placement packed at its density target with no padding between cells.
+The next pass pads the cells of the spine and judges the result at the first
+rounds of detailed routing.
+
+The final report of the flow then stopped on the notch (ODB-1111), because it
+deletes every obstruction before writing the DEF, and those over the notch
+belong to the die polygon. ``flow/pre_final.tcl`` passes over them.

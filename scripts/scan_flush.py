@@ -165,8 +165,11 @@ def simulate(netlist_text, lengths, inversions, work, seconds):
     cells = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     sources = ["netlist.v", str(PROJECT / "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"),
                str(cells / "primitives.v"), str(cells / "sky130_fd_sc_hd.v"), "scan_flush_tb.sv"]
+    # Behind a clock tree every flop must switch after the edge has reached
+    # all of them, or a zero-delay simulation shifts through several stages
+    # at once, so the flops get a unit delay.
     compile_run = subprocess.run(
-        ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "scan_flush_tb", "-o", "scan_flush.vvp"]
+        ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_flush_tb", "-o", "scan_flush.vvp"]
         + sources, cwd=work, capture_output=True, text=True)
     (work / "compile.log").write_text(compile_run.stdout + compile_run.stderr)
     if compile_run.returncode != 0:

@@ -6,6 +6,10 @@ include = "signoff/zoomraster.limits.toml"
 name    = "zoomraster-$variant"
 design  = "design.json"
 
+# Every tool gets twice its time, for 70,000 cells and ten SRAMs on a
+# 3 x 1.7 mm die.
+patience = 2
+
 [vars]
 variant = "base"
 stage   = "6_final"
