@@ -128,3 +128,95 @@ rounds of detailed routing.
 The final report of the flow then stopped on the notch (ODB-1111), because it
 deletes every obstruction before writing the DEF, and those over the notch
 belong to the die polygon. ``flow/pre_final.tcl`` passes over them.
+
+4. Sign-off
+===========
+
+Both revisions were then judged in full (``make signoff-run-base RECORD=1``
+and ``signoff-run-deep``), and the own checks were run on the final layouts.
+The verdict of each check is given in the following table.
+
+.. list-table:: Sign-off of run R6
+   :header-rows: 1
+
+   * - Checks
+     - base
+     - deep
+   * - lock, design, bench, coverage, mutants, gatesim, size, structure,
+       equiv, crossings, placement, power, parasitics, corners, constrained,
+       exceptions, sdc, goals
+     - pass
+     - pass
+   * - routing
+     - 21,365 router violations
+     - 33,309 router violations
+   * - drc
+     - 5,214 markers in 12 rules
+     - 9,830 markers in 19 rules
+   * - lvs
+     - 899 shorts, 630 wires at the SRAM edges, supplies in pieces
+     - 961 shorts, 17,319 wires at the SRAM edges, supplies in pieces
+   * - antenna
+     - 552 nets
+     - 598 nets
+   * - grid, macros, ir
+     - SRAM rings not joined to the block grid, drop not computed
+     - as base
+   * - rtl
+     - 12 registers differ by name only
+     - as base
+   * - slack, clocks, electrical
+     - fail
+     - fail
+
+The worst slack of each kind, mode and corner is given in the following
+table. Every path that touches an SRAM is an estimate, since the SRAM has a
+typical view only.
+
+.. list-table:: Worst slack, run R6
+   :header-rows: 1
+
+   * - Check
+     - base
+     - deep
+   * - setup, func, ss_100C_1v60
+     - -2.031 ns (3 endpoints)
+     - -9.735 ns (111 endpoints)
+   * - setup, func, tt and ff
+     - +2.695 ns, +2.759 ns
+     - -1.363 ns, +1.992 ns
+   * - hold, func, ss / tt / ff
+     - -2.114 / -1.656 / -1.243 ns
+     - -2.576 / -1.950 / -1.413 ns
+   * - hold, shift, ss / tt / ff
+     - -2.114 / -1.656 / -1.243 ns
+     - -2.576 / -1.950 / -1.413 ns
+   * - recovery, func, ss
+     - +4.167 ns
+     - -1.293 ns
+   * - setup, shift, ss
+     - +17.602 ns
+     - +16.377 ns
+
+The setup misses end at the enable of the main view's clock gate and the
+hold misses at SRAM address pins, whose clocks arrive late on nets that the
+routing faults detour. The own checks gave the following results on the final
+layouts: the scan shift passes on all eight chains of both revisions (after the
+simulation fix above), the four-state check passes on the routed base
+netlist, the pin comparison passes (75 pins identical, 91 notch pins moved by
+-68.00 um in order), final utilization is 41.99% (base) and 45.38% (deep), and
+the clock-tree check fails on clk_core (insertion up to 10.10 ns, skew
+3.645 ns over registers and SRAM clock pins at ss, with the sign-off's
+parasitics).
+
+5. Next pass
+============
+
+The first pass shows the work of the next one, in this order: a placement
+with room for the pins of the transforms (cell padding in the spine, or more
+of the spine's logic in the open cluster channels), so that detailed routing
+converges; the SRAM rings joined to the block grid on met3 and met4; a reset
+tree that is built rather than chained; the tree's delay buffers, which hold
+the ungated registers 4 ns behind the gates; a buffer at each scan output;
+repair on the routed parasitics and antenna repair; and the RTL's quotient
+registers holding only their live bits.

@@ -14,3 +14,7 @@ R3,base,3_place (density 0.75) + global route,,,,35707,,
 R4,base,3_place (outline at 33.72%) + global route,,,,9190,,
 R4b,base,3_place of R4 + global route (adjustments 0.30/0.25/0.10/0.10),,,,2096,,
 R5,base,3_place (channels at 10%) + global route (0.30/0.25/0.10/0.10),,,,15731,,
+R6,base,5_1_grt,,,,2081,,
+R6,deep,5_1_grt,,,,8197,,
+R6,base,6_final (signoff),-2.031,,-2.114,,21365 router / 5214 deck,615625
+R6,deep,6_final (signoff),-9.735,,-2.576,,33309 router / 9830 deck,619482

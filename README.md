@@ -9,17 +9,19 @@ selector that feeds 8-bit saturating counters. It is a flat sky130hd block with
 ten 512 x 32 SRAMs at 83.33 MHz, in an L-shaped outline, delivered in two
 revisions (`base` and `deep`) from one netlist.
 
-![Placed base revision](runs/zoomraster_base_placed.png)
+![Routed base revision](runs/zoomraster_base_routed.png)
 
-*Base revision after placement (run P5). The SRAMs are grey, and blue shows the
+*Base revision after routing (run R6). The SRAMs are grey, and blue shows the
 density of standard cells. The notch is at the north-east corner.*
 
-**The design is not signed off.** The first full pass (run R6) takes both
-revisions from one netlist through the clock tree, routing and GDS. Its misses
-stand in `signoff/pending`. The largest is the outline. The ten SRAMs block
+**The design is not signed off.** The first full pass (run R6) took both
+revisions from one netlist through the clock tree, routing and GDS, and
+through a full `signoff run` each. Every miss stands in `signoff/pending` with
+its figure. Detailed routing does not yet converge in the spine, where the
+two sliding DFTs sit, so routing, DRC, LVS and timing fail. The ten SRAMs block
 met1 to met4 over 71% of the core, and no outline at the specified 42%
-starting utilization could be routed (runs G1 and R1 to R5), so the channels
-were widened and the base revision starts at 32.78%.
+starting utilization could be routed globally (runs G1 and R1 to R5), so the
+channels were widened and the base revision starts at 32.78%.
 
 The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in `runs/`.
@@ -30,20 +32,26 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup of clk_core and pclk, ss_100C_1v60, placed with ideal clocks | within 5% of 12.0 ns (-0.60 ns) | base +1.710 ns, deep +0.073 ns | P5 |
-| Hold at ss and ff | 0 or more after repair | base +0.063 ns, deep +0.058 ns before hold repair | P5 |
+| Setup at ss_100C_1v60, func, routed and extracted | 0 or more | base -2.031 ns, deep -9.735 ns (clock-gate enable) | R6, signoff |
+| Hold at ss, tt and ff, both modes | 0 or more | base -2.114 ns, deep -2.576 ns (SRAM address pins) | R6, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 32.78%, deep 35.21% | R6 |
-| Cells | 38,000 planned, 76,000 ceiling | 66,720 synthesized at CIC_STAGES = 3 | S1 |
+| Final utilization (cells over the core less macros) | | base 41.99%, deep 45.38% | R6, make utilization |
+| Cells | 38,000 planned, 76,000 ceiling | 66,905 synthesized at CIC_STAGES = 3 | R6, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
-| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | signoff --early on R6 base |
-| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains of 235 to 1,083 flops shift their full length | P5 base, make scan-flush |
+| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | R6, signoff |
+| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains of 235 to 1,083 flops shift their full length | R6 base and deep, make scan-flush |
+| No unknown control output after reset | | passes on the RTL and the routed base netlist | R6, make xcheck |
 | Line and branch coverage | 90% | 99.5% and 98.7% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved in order | P5, make compare-pins |
-| Global route on met1 to met4 | no overflow | base 2,081, deep 8,197, left to detailed routing | R6 |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core 6.906 ns, 1.394 ns over registers and SRAMs | R6 base, make clock-tree |
-| Static IR drop | 3% per rail | not yet measured | |
+| Gate-level bench, synthesized and final netlists | pass | pass, both revisions | R6, signoff gatesim |
+| Equivalence of the final netlist | proved | proved, both revisions | R6, signoff equiv |
+| West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -68.00 um in order | R6, make compare-pins |
+| Routing on met1 to met4 | clean | base 21,365, deep 33,309 router violations | R6 |
+| DRC, LVS | clean | base 5,214 DRC markers, LVS shorts and supply opens | R6, signoff |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core up to 10.10 ns, skew 3.645 ns (base) | R6, make clock-tree |
+| Static IR drop | 3% per rail | not computed, the SRAM rings are not joined to the block grid | R6 |
+| Die | | 3002.42 x 1689.12 um, L-shaped | R6 |
 
 ## Tools
 
