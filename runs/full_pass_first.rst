@@ -209,6 +209,13 @@ the clock-tree check fails on clk_core (insertion up to 10.10 ns, skew
 3.645 ns over registers and SRAM clock pins at ss, with the sign-off's
 parasitics).
 
+The hand-off views of both revisions were then written from the final
+layouts (``make handoff REVISION=base`` and ``deep``): GDS, LEF abstract,
+netlist, pin list, SDC of both modes, the sign-off's SPEF of three corners and
+a Liberty model for each corner, each from a session of its own. The read-back
+check of each passed (166 ports with their directions and layers). They are
+views of layouts that fail sign-off, and serve only to try the integration.
+
 5. Next pass
 ============
 
