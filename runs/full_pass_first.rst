@@ -227,3 +227,32 @@ tree that is built rather than chained; the tree's delay buffers, which hold
 the ungated registers 4 ns behind the gates; a buffer at each scan output;
 repair on the routed parasitics and antenna repair; and the RTL's quotient
 registers holding only their live bits.
+
+6. Probe R7: padding every cell
+===============================
+
+One candidate of the next pass was tried on the base revision after the
+sign-off runs: one site of padding on each side of every cell in global and
+detailed placement (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1``,
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1`` on the command line, fourteen
+threads, two rounds of detailed routing). It made routing worse, as given in
+the following table, because the padding raised the placement density
+target from 0.62 to 0.82 and packed the spine harder. Padding stays out of the
+committed settings, and the next pass looks at moving logic out of the spine
+instead.
+
+.. list-table:: Padding probe against run R6, base
+   :header-rows: 1
+
+   * - Item
+     - R6
+     - R7
+   * - Global route overflow
+     - 2,081
+     - 10,153
+   * - Detailed route, round 0
+     - 77,021
+     - 91,416
+   * - Detailed route, round 1
+     - 52,192
+     - 60,574

@@ -18,3 +18,4 @@ R6,base,5_1_grt,,,,2081,,
 R6,deep,5_1_grt,,,,8197,,
 R6,base,6_final (signoff),-2.031,,-2.114,,21365 router / 5214 deck,615625
 R6,deep,6_final (signoff),-9.735,,-2.576,,33309 router / 9830 deck,619482
+R7,base,5_2_route after two rounds (cells padded one site),,,,10153,60574 router,
