@@ -75,68 +75,11 @@ export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT   = 100
 
 # -----------------------------------------------------------------------------
-# Placement
+# Later stages
 # -----------------------------------------------------------------------------
 
-# The target sits just above the lowest feasible density of each revision, so
-# the spine is filled evenly. At a quarter of the way to full, the spine was
-# packed to 80% in places and global routing overflowed there (run R1).
-export PLACE_DENSITY_LB_ADDON = 0.05
-
-# Placement diverged near an overflow of 0.19 in every run, at targets from
-# 0.60 to 0.85, with and without the channel blockages and timing-driven
-# repair (the wire length grew up to seventy times). It stops at 0.22, and
-# legalization takes up the rest.
-export GPL_TIMING_DRIVEN      = 0
-export GPL_ROUTABILITY_DRIVEN = 0
-export GLOBAL_PLACEMENT_ARGS  = -overflow 0.22
-
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/pre_legalize.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-
-# -----------------------------------------------------------------------------
-# Clock tree
-# -----------------------------------------------------------------------------
-
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/pre_legalize.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
-
-# The repair on global-route parasitics reroutes its nets incrementally,
-# which had not ended after 30 minutes in the congested channels (run R6).
-# Timing is repaired after the tree and by the ECO on the routed layout.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# A few hundred overflowing edges are left to detailed routing, which has
-# the real tracks, rather than stopping the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-
-# Detailed routing stops after three rounds. Each round took 15 minutes on
-# eight threads and the second still left 57,000 violations in the congested
-# channels (run R6), so the first pass ends dirty and reports them.
-export DETAILED_ROUTE_END_ITERATION = 3
-
-# Antennas are not repaired in the first pass. Diodes inserted after global
-# routing had not been rerouted after 15 minutes, and each round after
-# detailed routing routes the design again.
-export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# -----------------------------------------------------------------------------
-# Final report and GDS
-# -----------------------------------------------------------------------------
-
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
-
-# The platform names its supplies VDD and VSS, and this block VPWR and VGND.
-# Static drop is judged by sign-off, so the flow's own analysis is left out.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =
+# Each stage has its own file, so that a change restarts the flow there.
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk

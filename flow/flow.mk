@@ -66,8 +66,8 @@ flow-synth: $(SRAM_VIEWS)
 # over from the netlist copy every time.
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,config.mk outline.tcl pins.tcl scan_replace.tcl macros.tcl \
                   keepouts.tcl pdn.tcl grid_pins.tcl grid_check.tcl)
-PLACE_HOOKS     = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/notch.tcl
-LEGALIZE_HOOKS  = $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl
+PLACE_HOOKS     = $(FLOW_DIR)/place.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/notch.tcl
+LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl
 
 SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(FLOW_DIR)/config.mk \
                $(PROJECT_ROOT)/constraints/func.sdc
@@ -119,8 +119,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inp
 # Clock tree, routing and the final layout of one revision
 # -----------------------------------------------------------------------------
 
-CTS_HOOKS      = $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
-ROUTE_HOOKS    = $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl
+CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
+ROUTE_HOOKS    = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl
 FINAL_OUTPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 
 $(RESULTS)/cts.inputs: $(CTS_HOOKS) FORCE
@@ -138,7 +138,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/route.inputs
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_REVISION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/final.inputs: $(FLOW_DIR)/pre_final.tcl FORCE
+$(RESULTS)/final.inputs: $(FLOW_DIR)/final.mk $(FLOW_DIR)/pre_final.tcl FORCE
 	$(content_stamp)
 
 # The GDS is written last, so a stage that stops half way is redone.
