@@ -130,10 +130,15 @@ The following points are not covered, or only partly.
   mid-record are taken as a new record, as the interface states, but the
   testbench stops its source at each reset and does not check this.
 - The readout and clear paths of the bank are not in the formal proof.
-- Two mutants of the sign-off's draw survive. One makes the register domain's
-  reset release bypass its synchronizer, which changes only the cycle in which
-  the first transfers after presetn complete, within the wait states that the
-  interface allows. The other removes the reset of the zoom view's hit
+- Three mutants of the sign-off's draw survive. One makes the register
+  domain's reset release bypass its synchronizer, which changes only the cycle
+  in which the first transfers after presetn complete, within the wait states
+  that the interface allows. Another removes the reset of the zoom view's hit
   broadcast register, whose one stray hit after a core reset lands during the
   bank clear and is overwritten by it. Neither changes an outcome that the
-  interface defines, so no test at the ports can catch them.
+  interface defines, so no test at the ports can catch them. The third removes
+  the reset of the main view's halfband phase counter (odd_count). In the
+  two-state simulation the register starts at zero, as the reset would leave
+  it, so the testbench cannot see the change. It is a gap of the testbench.
+  Whether the four-state reset check would show the unknown phase was not
+  tried, because that check does not run on mutants.

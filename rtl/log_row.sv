@@ -301,7 +301,8 @@ module log_row #(
     logic [2:0][14:0]  trial [7:9];
     logic [1:0]        quotient_bits [7:9];
     logic [13:0]       divide_out [7:9];
-    logic [5:0]        quotient [7:8];
+    logic [1:0]        quotient_high;
+    logic [3:0]        quotient_middle;
     logic              force_zero [7:8];
     logic              force_top [7:8];
 
@@ -326,14 +327,14 @@ module log_row #(
     end
 
     always_ff @(posedge clk) begin
-        remainder[7]  <= divide_out[7];
-        remainder[8]  <= divide_out[8];
-        quotient[7]   <= {quotient_bits[7], 4'd0};
-        quotient[8]   <= {quotient[7][5:4], quotient_bits[8], 2'd0};
-        force_zero[7] <= below_reference;
-        force_zero[8] <= force_zero[7];
-        force_top[7]  <= above_range;
-        force_top[8]  <= force_top[7];
+        remainder[7]    <= divide_out[7];
+        remainder[8]    <= divide_out[8];
+        quotient_high   <= quotient_bits[7];
+        quotient_middle <= {quotient_high, quotient_bits[8]};
+        force_zero[7]   <= below_reference;
+        force_zero[8]   <= force_zero[7];
+        force_top[7]    <= above_range;
+        force_top[8]    <= force_top[7];
     end
 
     // -------------------------------------------------------------------------
@@ -346,7 +347,7 @@ module log_row #(
         end else if (force_top[8]) begin
             hit_row <= 6'd63;
         end else begin
-            hit_row <= {quotient[8][5:2], quotient_bits[9]};
+            hit_row <= {quotient_middle, quotient_bits[9]};
         end
     end
 
