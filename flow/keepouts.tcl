@@ -24,10 +24,12 @@ proc partial_blockage {x1 y1 x2 y2 density} {
 # -----------------------------------------------------------------------------
 
 # The channels beside the macros carry their side pins and the wires that go
-# round them, and no unit is sized into them. They are still held at 45%, not
-# emptied. With room for 10% only, the units packed the cluster channel and
-# global routing overflowed there seven times as much (runs R4 and R5).
-set channel_density 45.0
+# round them, and no unit is sized into them. They are held at 70%, so that
+# placement can spread the spine's edges into them. At 45% the placer saw a
+# lowest feasible density of 59% and packed the spine to 62% (run R6). With
+# room for 10% only, the units packed the cluster channel and global routing
+# overflowed there seven times as much (runs R4 and R5).
+set channel_density 70.0
 foreach row {1 2} {
     set y1 $outline(row$row)
     set y2 [expr {$y1 + $height}]

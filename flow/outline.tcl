@@ -9,10 +9,12 @@
 # Edge channels, where macro pins face the core edge, are 40 um wide, and the
 # north channel, which takes the transform memories' write ports, is as wide
 # as a facing channel. The cluster channels are 80 um high, where the last
-# overflow lay at 66 um (run R4). The spine starts at 55%. Narrower edge channels and a
-# spine at 65% left global routing 22,000 to 40,000 units of overflow, most of
-# it on wires pushed over the row 3 macros and into the notch (runs G1, R1 to
-# R3), so the outline starts below the 42% target.
+# overflow lay at 66 um (run R4). Narrower edge channels and a spine at 65%
+# left global routing 22,000 to 40,000 units of overflow, most of it on wires
+# pushed over the row 3 macros and into the notch (runs G1, R1 to R3). A
+# spine sized at 55% was packed to 62% by repair and the tree, and detailed
+# routing left 21,000 violations in it, most on the transforms' met1 (run R6).
+# It is now sized at 45%, so the outline starts further below the 42% target.
 array set ::rule {
     site_width         0.46
     row_height         2.72
@@ -26,7 +28,7 @@ array set ::rule {
     north_channel      60.0
     cluster_channel    80.0
     shortest_row       14.0
-    spine_density      0.55
+    spine_density      0.45
     channel_density    0.45
     target_utilization 0.42
     deep_utilization   0.48

@@ -4,11 +4,13 @@
 
 source $::env(FLOW_DIR)/pre_legalize.tcl
 
-# The cells' own met1 and the pin access on met2 leave less room than a flat
-# derating assumes, so the lower layers are held back for detailed routing.
-# At 0.45 and 0.35 global routing overflowed four times as much (run R4).
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
+# The cells' pins are reached on met1 and met2, so global routing keeps most
+# of those layers for detailed routing and puts the long wires on met3 and
+# met4. At 0.30 and 0.25, global routing left the spine without overflow but
+# the router's first rounds left 72,700 and 62,400 violations there, against
+# 66,800 and about 35,000 at 0.45 and 0.35 (runs R9 and R10).
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 

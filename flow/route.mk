@@ -14,13 +14,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
-# Detailed routing stops after three rounds. Each round took 15 minutes on
-# eight threads and the second still left 57,000 violations in the congested
-# channels (run R6), so the first pass ends dirty and reports them.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing is bounded at ten rounds, so that a layout that has not
+# converged still reaches the ECO stage, whose router continues the repair.
+# The first rounds take 10 to 15 minutes each on eight threads (run R10).
+export DETAILED_ROUTE_END_ITERATION = 10
 
-# Antennas are not repaired in the first pass. Diodes inserted after global
-# routing had not been rerouted after 15 minutes, and each round after
-# detailed routing routes the design again.
+# Antennas are repaired on the global routes by post_grt.tcl, with a ratio
+# margin that the flow's own repair there lacks. What detailed routing leaves
+# is repaired by the ECO stage after its own detailed route, so the flow's
+# rounds after detailed routing, each a route of the whole block, are left
+# out too.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
