@@ -82,8 +82,10 @@ formal proof and the flow.
      - The SRAM supply rings are fenced by the macro's own obstructions below
        met5, so a grid that stops at met4 cannot reach them
      - High
-     - Each SRAM's met4 ring stripes are brought out as block supply pins
-     - check_power_grid at the power-grid stage in CI
+     - Each met4 ring stripe runs on as a stub out of the macro's top and
+       bottom edges, where via stacks join it to the met1 rails of its net
+     - check_power_grid at the power-grid stage in CI, sign-off grid, macros
+       and ir
    * - R10
      - A throughput figure over either view fails a correct design at unequal
        R

@@ -517,9 +517,14 @@ the edge.
 The grid has met1 rails and met4 straps, and the met4 straps are the block's
 supply pins (VPWR and VGND), where the chip's met5 grid lands. No shape is above
 met4, and signals are routed on met1 to met4. The SRAMs' supply rings are
-fenced by their own obstructions on met1 to met4 and can only be reached from
-met5, so each SRAM's met4 ring stripes are also block supply pins (vccd1 on
-VPWR, vssd1 on VGND), and the chip's met5 grid feeds them directly.
+fenced by their own obstructions on met1 to met4, except in the lanes of the
+met4 ring stripes. Each of the four met4 ring stripes of an SRAM (vccd1 on
+VPWR, vssd1 on VGND) therefore runs on in its own lane as a stub of the same
+width, 16 um out of the macro's top and bottom edges, where it crosses at least
+two met1 rails of its net and takes the straps' via stack at each. The vccd1
+stubs pass over the vssd1 met3 ring on met4. Straps are kept 1 um clear of the
+stubs, so a strap that would meet one is cut back. The ring stripes are not
+block pins, so the rings draw their current through the block's own grid.
 
 9. Test structures
 ==================
