@@ -108,7 +108,10 @@ macros, and holds them to 42% for the base revision, at most 48% for the deep
 one, and at most 70% after routing. ``make clock-tree`` reads the arrival of
 every clock sink, registers, the view clock gates and all twenty SRAM clock
 pins, in one session for each corner, and holds the insertion delay of each
-clock to at most 2.5 ns and its skew to at most 0.40 ns at ss_100C_1v60. These
+clock to at most 2.5 ns and the skew over its registers and SRAM clock pins to
+at most 0.40 ns at ss_100C_1v60. The gates' own clock pins lead their branches
+by the gate and the branch's tree, and the enable's setup check at the gate
+times them, so they are listed apart from the skew. These
 two limits are the project's own, taken from the 3% setup uncertainty and the
 port budgets. ``make flow-check`` holds a placed database to the floorplan and
 scan targets. Each was seen to fail on a damaged input: a control register

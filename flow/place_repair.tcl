@@ -1,6 +1,8 @@
 # -----------------------------------------------------------------------------
-# place_repair.tcl : setup repair of the legalized placement
+# place_repair.tcl : reset trees and setup repair after legalization
 # -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/reset_tree.tcl
 
 # Repair for slew buffers large enables as daisy chains (seventeen buffers on
 # a 300-load enable of the halfband's history cost 1.2 ns). One setup repair

@@ -1,5 +1,360 @@
 # -----------------------------------------------------------------------------
-# post_cts.tcl : port budgets against the built tree, then repair
+# post_cts.tcl : SRAM clocks, tree balance, then repair
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_buffer {cell} {
+    set library [get_lib_cells -quiet -of_objects $cell]
+    return [expr {$library ni {"" NULL} && [get_property $library is_buffer]}]
+}
+
+proc output_net {cell} {
+    return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Dummy loads of the tree builder are buffers with the output left open.
+proc feeds_buffer {pin} {
+    set cell [get_cells -of_objects $pin]
+    return [expr {[is_buffer $cell] && [output_net $cell] ni {"" NULL}}]
+}
+
+proc driver_cell {net} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $driver] ? [get_cells -of_objects $driver] : ""}]
+}
+
+# Nets of the tree below a net, each with the register clock pins on it.
+# With gates set, the walk goes through clock gates and records each
+# branch under the gate's name ("" ahead of every gate).
+proc clock_tree_nets {net {through_gates 0} {branch ""}} {
+    set result {}
+    set queue  [list [list $net $branch]]
+    set seen   {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net branch
+        set queue [lrange $queue 1 end]
+        set name  [get_full_name $net]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set registers {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell  [get_cells -of_objects $pin]
+            set gated [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]
+            if {[is_buffer $cell]} {
+                set next [output_net $cell]
+                if {$next ni {"" NULL}} {
+                    lappend queue [list $next $branch]
+                }
+            } elseif {$through_gates && [llength $gated]} {
+                lappend queue [list [get_nets -of_objects $gated] [get_full_name $cell]]
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend registers $pin
+            }
+        }
+        lappend result [list $net $branch $registers]
+    }
+    return $result
+}
+
+proc latest_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc median_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Each pin goes to the nearest leaf of the tree that its own net fed, so it
+# stays behind the same clock gate. Nets that also feed buffers are upper
+# levels of the tree and are passed over.
+foreach entry $::sram_clock_pins {
+    lassign $entry pin_name net_name
+    set iterm [$block findITerm $pin_name]
+    set box   [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest  ""
+    set distance 0
+    foreach item [clock_tree_nets [get_nets $net_name]] {
+        lassign $item net branch registers
+        set buffers 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            incr buffers [feeds_buffer $pin]
+        }
+        if {![llength $registers] || $buffers || [driver_cell $net] eq ""} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [driver_cell $net]] getLocation] x y
+        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $length < $distance} {
+            set nearest  $net
+            set distance $length
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 961 "No clock leaf below $net_name for $pin_name."
+    }
+    $iterm connect [sta::sta_to_db_net $nearest]
+    utl::info FLW 962 [format "%s on %s, %.0f um from its driver." $pin_name [get_full_name $nearest] \
+        [expr {double($distance) / $dbu}]]
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock port buffers
+# -----------------------------------------------------------------------------
+
+# The tree's root buffer stands at the middle of its sinks, so the port alone
+# drove the wire from the west edge (1.2 ns and a 1.6 ns slew at the slow
+# corner, run R6). A buffer at the pin now drives that wire. Ports whose
+# net stays short are left alone.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        set net   [$bterm getNet]
+        set box   [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach 0
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        if {$reach < 300 * $dbu} {
+            continue
+        }
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_port
+    }
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Registers on upper levels of the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on nets that also feed leaf
+# buffers. Those came 0.5 ns before the rest with slews up to 0.34 ns at the
+# typical corner, so each such net gets a leaf buffer of its own for them.
+foreach clock [all_clocks] {
+    set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
+    foreach entry [clock_tree_nets $root 1] {
+        lassign $entry net branch registers
+        set buffers 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            incr buffers [feeds_buffer $pin]
+        }
+        if {!$buffers || ![llength $registers]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin $registers {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {double([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $dbu}]
+        set y [expr {double([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / $dbu}]
+        insert_buffer -load_pins $registers -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list $x $y] \
+            -buffer_name clock_leaf
+    }
+}
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Ungated branch against the gated ones
+# -----------------------------------------------------------------------------
+
+# The tree builder pads the registers ahead of the gates with a chain of
+# delay buffers and overshoots (their median came 0.25 ns after the gated
+# one). Buffers of that chain are taken out, nearest the port first, while
+# the median register there is more than 0.15 ns later than the later gated
+# median.
+foreach clock [all_clocks] {
+    set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
+    for {set round 0} {$round < 8} {incr round} {
+        set branches {}
+        set gate_pins {}
+        foreach entry [clock_tree_nets $root 1] {
+            lassign $entry net branch registers
+            if {[llength $registers]} {
+                dict lappend branches $branch {*}$registers
+            }
+            foreach pin [get_pins -quiet -of_objects $net -filter "lib_pin_name == CLK"] {
+                if {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == GCLK"]]} {
+                    lappend gate_pins $pin
+                }
+            }
+        }
+        if {![dict exists $branches ""] || [dict size $branches] < 2} {
+            break
+        }
+        set ungated [median_arrival [dict get $branches ""]]
+        set gated   [tcl::mathfunc::max {*}[lmap branch [dict keys $branches] {
+            expr {$branch eq "" ? -1e9 : [median_arrival [dict get $branches $branch]]}}]]
+        if {$ungated - $gated < 0.15} {
+            break
+        }
+
+        # Buffers ahead of a gate are shared and stay.
+        set shared {}
+        foreach pin $gate_pins {
+            set cell [driver_cell [get_nets -of_objects $pin]]
+            while {$cell ne "" && [is_buffer $cell]} {
+                dict set shared [get_full_name $cell] 1
+                set cell [driver_cell [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]]
+            }
+        }
+        set chain {}
+        set cell [driver_cell [get_nets -of_objects [lindex [dict get $branches ""] 0]]]
+        while {$cell ne "" && [is_buffer $cell]} {
+            set loads [get_pins -of_objects [output_net $cell] -filter "direction == input"]
+            if {![dict exists $shared [get_full_name $cell]] && [llength $loads] == 1} {
+                lappend chain $cell
+            }
+            set cell [driver_cell [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]]
+        }
+        if {![llength $chain]} {
+            break
+        }
+        set inst [sta::sta_to_db_inst [lindex $chain end]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        utl::info FLW 963 [format "Removed %s, ungated median %.3f ns against %.3f ns gated." [$inst getName] $ungated $gated]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Leaf groups balanced with delay cells
+# -----------------------------------------------------------------------------
+
+# Registers behind one gate spread by up to 0.76 ns at the slow corner, and
+# nearly all of it comes from the last levels above the leaf buffers, whose
+# wires differ in length. Each group of leaves gets a delay cell ahead of
+# its buffer until its latest register is within 0.08 ns of the clock's
+# latest. A group is the parent net when it drives only leaf buffers, else
+# the single leaf.
+set ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+            sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+            sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set ladder_delays {0.20 0.25 0.30 0.35 0.50 0.60 0.75 1.00}
+set tolerance     0.08
+
+foreach clock [all_clocks] {
+    set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
+    set leaves {}
+    foreach entry [clock_tree_nets $root 1] {
+        lassign $entry net branch registers
+        set driver [driver_cell $net]
+        if {[llength $registers] && $driver ne "" && [is_buffer $driver]} {
+            dict set leaves [get_full_name $net] $registers
+        }
+    }
+
+    set groups {}
+    dict for {name registers} $leaves {
+        set leaf_buffer   [driver_cell [get_nets $name]]
+        set parent        [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction == input"]]
+        set parent_buffer [driver_cell $parent]
+        set whole [expr {$parent_buffer ne "" && [is_buffer $parent_buffer]}]
+        foreach pin [get_pins -quiet -of_objects $parent -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[is_buffer $cell] && [output_net $cell] ni {"" NULL}
+                && ![dict exists $leaves [get_full_name [output_net $cell]]]} {
+                set whole 0
+            }
+        }
+        set head [expr {$whole ? $parent_buffer : $leaf_buffer}]
+        dict lappend groups [get_full_name $head] {*}$registers
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    set target [tcl::mathfunc::max {*}[lmap head [dict keys $groups] {latest_arrival [dict get $groups $head]}]]
+
+    set added {}
+    dict for {head registers} $groups {
+        set gap [expr {$target - [latest_arrival $registers]}]
+        if {$gap <= $tolerance} {
+            continue
+        }
+        set step 0
+        foreach delay [lrange $ladder_delays 1 end] {
+            if {$gap >= $delay} {
+                incr step
+            }
+        }
+        set input [get_pins -of_objects [get_cells $head] -filter "direction == input"]
+        lassign [[sta::sta_to_db_inst [get_cells $head]] getLocation] x y
+        insert_buffer -load_pins $input -buffer_cell [lindex $ladder $step] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay
+        dict set added $head [list [driver_cell [get_nets -of_objects $input]] $step 0]
+    }
+
+    # Each cell moves a step at a time toward the target, and once it has
+    # overshot and stepped back it stays, so that no cell swings between two.
+    for {set pass 0} {$pass < 6} {incr pass} {
+        estimate_parasitics -placement
+        set changed 0
+        dict for {head entry} $added {
+            lassign $entry cell step settled
+            set arrival [latest_arrival [dict get $groups $head]]
+            if {$arrival > $target + 0.03 && $step > 0} {
+                incr step -1
+                set settled 1
+            } elseif {!$settled && $target - $arrival > $tolerance && $step < [llength $ladder] - 1} {
+                incr step
+            } else {
+                continue
+            }
+            replace_cell $cell [lindex $ladder $step]
+            dict set added $head [list $cell $step $settled]
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap head [dict keys $groups] {latest_arrival [dict get $groups $head]}]
+    utl::info FLW 964 [format "%s: %d delay cells on %d leaf groups, latest register of each %.3f to %.3f ns." \
+        [get_full_name $clock] [dict size $added] [dict size $groups] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals]]
+}
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Port budgets and repair
 # -----------------------------------------------------------------------------
 
 # at_mean_arrival adds each port's reference pin only once the tree exists.

@@ -262,21 +262,28 @@ foreach clock $clocks {
     }
     set figures [spread $timed($clock)]
     set insertion [dict get $figures latest_late]
-    set skew      [dict get $figures skew]
     set ok [expr {$slow ? $insertion <= $::env(CLOCK_INSERTION_LIMIT) : "info"}]
     verdict $ok "insertion delay of $clock" "[dict get $figures insertion][expr {$slow ? \
         [format " (at most %.2f)" $::env(CLOCK_INSERTION_LIMIT)] : ""}]" clock_insertion
-    set ok [expr {$slow ? $skew <= $::env(CLOCK_SKEW_LIMIT) : "info"}]
-    verdict $ok "skew of $clock" [format "%.3f ns late, %.3f ns early%s" [dict get $figures late] \
-        [dict get $figures early] [expr {$slow ? [format " (at most %.2f)" $::env(CLOCK_SKEW_LIMIT)] : ""}]] clock_skew
-    verdict info "worst pair of $clock" [dict get $figures pair]
 
-    # Registers and SRAMs alone, apart from the gates' own clock pins
+    # A clock gate's own pin must lead its branch by the gate and the branch's
+    # tree, and the enable's setup check at the gate times it. Skew is judged
+    # over the registers and SRAM clock pins, and the gates are listed apart.
     set registers [lsearch -all -inline -not -index 1 $timed($clock) gate]
-    if {[llength $registers] && [llength $registers] < [llength $timed($clock)]} {
-        set figures [spread $registers]
-        verdict info "  without the gates" [format "%d sinks, %s, skew %.3f, %s" [llength $registers] \
-            [dict get $figures insertion] [dict get $figures skew] [dict get $figures pair]]
+    set gates     [lsearch -all -inline -index 1 $timed($clock) gate]
+    if {![llength $registers]} {
+        verdict 0 "skew of $clock" "no register or SRAM clock pin among the timed sinks" clock_skew
+        continue
+    }
+    set figures [spread $registers]
+    set skew    [dict get $figures skew]
+    set ok [expr {$slow ? $skew <= $::env(CLOCK_SKEW_LIMIT) : "info"}]
+    verdict $ok "skew of $clock" [format "%d registers and SRAM pins, %.3f ns late, %.3f ns early%s" \
+        [llength $registers] [dict get $figures late] [dict get $figures early] \
+        [expr {$slow ? [format " (at most %.2f)" $::env(CLOCK_SKEW_LIMIT)] : ""}]] clock_skew
+    verdict info "worst pair of $clock" [dict get $figures pair]
+    foreach gate $gates {
+        verdict info "  gate pin [lindex $gate 0]" [format "%.3f ns late, %.3f ns early" [lindex $gate 3] [lindex $gate 4]]
     }
 
     # Branches behind each clock gate, and the sinks ahead of every gate
