@@ -124,7 +124,7 @@ foreach {first second} $pairs {
 }
 
 # -----------------------------------------------------------------------------
-# Stitch
+# Port and flop nets
 # -----------------------------------------------------------------------------
 
 proc port_net {name} {
@@ -148,11 +148,11 @@ proc output_net {inst} {
     return $net
 }
 
-# Each chain takes scan_en through a buffer of its own at its centre, so that
-# repair builds eight trees of about 1,200 loads rather than one of 8,500,
-# whose parasitics it would estimate again after every buffer.
-proc enable_buffer {chain insts enable} {
-    set block [ord::get_db_block]
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+proc centre {insts} {
     set x 0
     set y 0
     foreach inst $insts {
@@ -160,23 +160,81 @@ proc enable_buffer {chain insts enable} {
         incr x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set count [llength $insts]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] "scan_enable_buffer_$chain"]
-    set net [odb::dbNet_create $block "scan_enable_$chain"]
-    [$buffer findITerm A] connect $enable
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
-    return $net
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# One buffer at the centre of a group, driving the given pin of each member.
+proc drive_group {master name members pin} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block [regsub {_buffer} $name ""]]
+    [$buffer findITerm X] connect $net
+    foreach inst $members {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation {*}[centre $members]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# scan_en is held constant in both of the flow's modes, and repair passes
+# over constant nets, so the enable tree is built here (1,083 enables on one
+# buffer had a slew of 33 ns in run R6). Leaves take 20 flops of one chain in
+# chain order, and each level above joins four buffers, up to a single root.
+# The sizes are set by the wire resistance at the slow corner more than by
+# the loads.
+proc enable_tree {chains} {
+    set index 0
+    set level {}
+    foreach chain $chains {
+        for {set first 0} {$first < [llength $chain]} {incr first 20} {
+            set members [lrange $chain $first [expr {$first + 19}]]
+            lappend level [drive_group sky130_fd_sc_hd__buf_8 scan_enable_buffer_[incr index] $members SCE]
+        }
+    }
+    while {[llength $level] > 1} {
+        set upper {}
+        for {set first 0} {$first < [llength $level]} {incr first 4} {
+            set members [lrange $level $first [expr {$first + 3}]]
+            lappend upper [drive_group sky130_fd_sc_hd__buf_16 scan_enable_buffer_[incr index] $members A]
+        }
+        set level $upper
+    }
+    return [lindex $level 0]
+}
+
+set chains {}
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    lappend chains $order($chain)
+}
+set enable_root [enable_tree $chains]
+
+# Port buffering passes over scan_en, which is under case analysis, so its
+# buffer is placed here. It drives the tree's root and the test enables of
+# the clock gates, which were the port's only loads.
 set port_enable [port_net scan_en]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] scan_enable_buffer]
+set enable [odb::dbNet_create $block scan_enable]
+foreach iterm [$port_enable getITerms] {
+    $iterm disconnect
+    $iterm connect $enable
+}
+[$enable_root findITerm A] connect $enable
+[$enable_buffer findITerm A] connect $port_enable
+[$enable_buffer findITerm X] connect $enable
+set enable_pin [[$block findBTerm scan_en] getBBox]
+$enable_buffer setLocation [expr {([$enable_pin xMin] + [$enable_pin xMax]) / 2}] [[$block getCoreArea] yMin]
+$enable_buffer setPlacementStatus PLACED
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set report [open $::env(REPORTS_DIR)/3_3_scan_chains.txt w]
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
-    set enable [enable_buffer $chain $order($chain) $port_enable]
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $order($chain) {
-        [$inst findITerm SCE] connect $enable
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
     }
@@ -187,7 +245,6 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tied [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous
     while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
         set driver [[lindex [$tied getITerms] 0] getInst]
         if {![regexp {__(buf|conb)_[0-9]+$} [[$driver getMaster] getName]]} {
@@ -199,6 +256,22 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         odb::dbNet_destroy $tied
         set tied $upstream
     }
+
+    # Port buffer at the south edge, so that the port has a driver of its own
+    # and the last flop's functional loads stay off the port's wire.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set port_wire [$block findNet "scan_out\[$chain\]"]
+    if {$port_wire eq "NULL"} {
+        set port_wire [odb::dbNet_create $block "scan_out\[$chain\]"]
+    } elseif {[llength [$port_wire getITerms]] > 0} {
+        utl::error FLW 944 "Net [$port_wire getName] still has a driver after the tie was removed."
+    }
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_wire
+    $bterm connect $port_wire
+    set pin [$bterm getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
 
     set clock [expr {$chain < $core_chains ? "clk_core" : "pclk"}]
     puts $report [format "chain %d  %-8s %6d flops  %s .. %s" $chain $clock [llength $order($chain)] \
