@@ -67,7 +67,8 @@ flow-synth: $(SRAM_VIEWS)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,config.mk outline.tcl pins.tcl scan_replace.tcl macros.tcl \
                   keepouts.tcl pdn.tcl grid_pins.tcl grid_check.tcl)
 PLACE_HOOKS     = $(FLOW_DIR)/place.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/notch.tcl
-LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl
+LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl \
+                  $(FLOW_DIR)/reset_tree.tcl
 
 SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(FLOW_DIR)/config.mk \
                $(PROJECT_ROOT)/constraints/func.sdc
@@ -119,7 +120,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inp
 # Clock tree, routing and the final layout of one revision
 # -----------------------------------------------------------------------------
 
-CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
+CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
 ROUTE_HOOKS    = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl
 FINAL_OUTPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 
@@ -141,9 +142,34 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/final.inputs: $(FLOW_DIR)/final.mk $(FLOW_DIR)/pre_final.tcl FORCE
 	$(content_stamp)
 
+# -----------------------------------------------------------------------------
+# ECO on the routed layout
+# -----------------------------------------------------------------------------
+
+ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl pre_route.tcl pre_legalize.tcl notch.tcl) \
+            $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
+
+$(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
+	$(content_stamp)
+
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(RESULTS)/eco.inputs
+	EXTRACT_STAGE=5_route $(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+
+# The database is written ahead of the closing timing report, so an ECO that
+# stops before it is redone.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(RESULTS)/eco.inputs
+	$(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+.PHONY: flow-eco
+flow-eco: $(RESULTS)/5_4_eco.odb
+
+# The final report starts from the ECO's database, which already holds its
+# fill, so the flow's own fill step (a copy of 5_route.odb) is left out.
 # The GDS is written last, so a stage that stops half way is redone.
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(RESULTS)/final.inputs
-	$(ORFS_REVISION) do-finish do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(RESULTS)/final.inputs
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS_REVISION) do-6_final.sdc do-6_report do-gds
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
 
