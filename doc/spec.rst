@@ -459,16 +459,16 @@ No macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above
 a multiple of 6.9 um.
 
 Each region is sized from the synthesized cell area of the units placed in it:
-the spine at a starting density of 55% and the cluster channels at 45%.
+the spine at a starting density of 45% and the cluster channels at 45%.
 Channels where macro pins face each other are 60 um wide, the cluster channels
 80 um high, the channels along the core edge 40 um, and the north channel,
 which takes the write ports of the transform memories, 60 um. Because the SRAMs
 block met1 to met4, every wire between the units and to the SRAM ports passes
 through these channels, and their widths are set by global routing, not by
 cell area. Outlines at 42% starting utilization left global routing with
-22,000 to 59,000 units of overflow. The derived sizes are given in the
-following table, from the first synthesis at CIC_STAGES = 3 (480,656 um2 of
-cells).
+22,000 to 59,000 units of overflow, and a spine at 55% left detailed routing
+with 21,000 violations in it. The derived sizes are given in the following
+table, from the synthesis of the frozen RTL (481,039 um2 of cells).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -477,25 +477,25 @@ cells).
      - base
      - deep
    * - Die
-     - 3002.42 x 1689.12 um
-     - 3002.42 x 1689.12 um
+     - 3002.42 x 1738.08 um
+     - 3002.42 x 1738.08 um
    * - Notch edge of the core, y
-     - 1204.96 um
-     - 1136.96 um
+     - 1253.92 um
+     - 1183.20 um
    * - Spine height under the notch
-     - 245.06 um
-     - 177.06 um
+     - 294.02 um
+     - 223.30 um
    * - Edge, cluster and north channels
-     - 40.00, 80.26, 61.38 um
-     - 40.00, 80.26, 61.38 um
+     - 40.00, 80.26, 62.04 um
+     - 40.00, 80.26, 62.04 um
    * - Starting utilization
-     - 32.78%
-     - 35.21%
+     - 29.83%
+     - 31.91%
 
 Starting utilization is the synthesized cell area over the core area less the
 macros. It misses the specified 42%, and the floorplan scripts still compute
 the target and report the miss. The deep revision moves the notch's south edge
-down by 4% of the block height, rounded up to 25 rows (68.00 um), over the
+down by 4% of the block height, rounded up to 26 rows (70.72 um), over the
 notch's full width. The strip comes from the east part of the spine, which
 keeps room for apb_regs, the readout and the zoom banks' write ports. No macro
 moves. The same scripts build both revisions from the notch depth alone.
