@@ -97,10 +97,10 @@ formal proof and the flow.
        narrower than the 60 um seen to route
      - Low
      - Edge channels of 40 um, a north channel of 60 um, cluster channels of
-       80 um and a spine at 45%, sized at global route and by the first
-       rounds of detailed routing. The starting utilization then falls to
-       29.83% (base), below the 42% target
-     - Runs G1 and R1 to R5 (global route of each floorplan), runs R6 to R11
+       80 um and a spine at 40%, with the channels held at 20%, sized at
+       global route and by the first rounds of detailed routing. The starting
+       utilization then falls to 27.73% (base), below the 42% target
+     - Runs G1 and R1 to R5 (global route of each floorplan), runs R6 to R14
    * - S1
      - clk_core is a divide by three, so its high phase is 4 or 8 ns. With the
        fall at 8 ns the bank's read path has about 2.9 ns, not 4.9 ns

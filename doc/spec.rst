@@ -459,7 +459,7 @@ No macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above
 a multiple of 6.9 um.
 
 Each region is sized from the synthesized cell area of the units placed in it:
-the spine at a starting density of 45% and the cluster channels at 45%.
+the spine at a starting density of 40% and the cluster channels at 45%.
 Channels where macro pins face each other are 60 um wide, the cluster channels
 80 um high, the channels along the core edge 40 um, and the north channel,
 which takes the write ports of the transform memories, 60 um. Because the SRAMs
@@ -467,7 +467,8 @@ block met1 to met4, every wire between the units and to the SRAM ports passes
 through these channels, and their widths are set by global routing, not by
 cell area. Outlines at 42% starting utilization left global routing with
 22,000 to 59,000 units of overflow, and a spine at 55% left detailed routing
-with 21,000 violations in it. The derived sizes are given in the following
+with 21,000 violations in it, and one at 45% let the placer push a CIC into
+the channels. The derived sizes are given in the following
 table, from the synthesis of the frozen RTL (481,039 um2 of cells).
 
 .. list-table:: Outline
@@ -477,25 +478,25 @@ table, from the synthesis of the frozen RTL (481,039 um2 of cells).
      - base
      - deep
    * - Die
-     - 3002.42 x 1738.08 um
-     - 3002.42 x 1738.08 um
+     - 3002.42 x 1778.88 um
+     - 3002.42 x 1778.88 um
    * - Notch edge of the core, y
-     - 1253.92 um
-     - 1183.20 um
+     - 1294.72 um
+     - 1221.28 um
    * - Spine height under the notch
-     - 294.02 um
-     - 223.30 um
+     - 334.82 um
+     - 261.38 um
    * - Edge, cluster and north channels
-     - 40.00, 80.26, 62.04 um
-     - 40.00, 80.26, 62.04 um
+     - 40.00, 80.26, 61.44 um
+     - 40.00, 80.26, 61.44 um
    * - Starting utilization
-     - 29.83%
-     - 31.91%
+     - 27.73%
+     - 29.59%
 
 Starting utilization is the synthesized cell area over the core area less the
 macros. It misses the specified 42%, and the floorplan scripts still compute
 the target and report the miss. The deep revision moves the notch's south edge
-down by 4% of the block height, rounded up to 26 rows (70.72 um), over the
+down by 4% of the block height, rounded up to 27 rows (73.44 um), over the
 notch's full width. The strip comes from the east part of the spine, which
 keeps room for apb_regs, the readout and the zoom banks' write ports. No macro
 moves. The same scripts build both revisions from the notch depth alone.

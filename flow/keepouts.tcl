@@ -24,12 +24,11 @@ proc partial_blockage {x1 y1 x2 y2 density} {
 # -----------------------------------------------------------------------------
 
 # The channels beside the macros carry their side pins and the wires that go
-# round them, and no unit is sized into them. They are held at 70%, so that
-# placement can spread the spine's edges into them. At 45% the placer saw a
-# lowest feasible density of 59% and packed the spine to 62% (run R6). With
-# room for 10% only, the units packed the cluster channel and global routing
-# overflowed there seven times as much (runs R4 and R5).
-set channel_density 70.0
+# round them, and no unit is sized into them. They are held at 20%. At 70%
+# the placer moved the CICs of the Q path into them, whose buses then crossed
+# the macro rows over the SRAMs, and global routing overflowed 7,265 units at
+# placement, against 1,196 at 20% with the spine at 40% (runs R9, R12, R14).
+set channel_density 20.0
 foreach row {1 2} {
     set y1 $outline(row$row)
     set y2 [expr {$y1 + $height}]
@@ -50,7 +49,8 @@ partial_blockage [expr {$outline(column1) + $width}] $y1 $outline(notch_left) $y
 # open, they took half of each CIC, whose buses then crossed row 2 through
 # the column channels (run G1).
 set cluster_bottom [expr {$outline(row1) + $height}]
-partial_blockage $outline(core_left) $cluster_bottom $outline(core_right) $outline(row2) $channel_density
+set cluster_density 45.0
+partial_blockage $outline(core_left) $cluster_bottom $outline(core_right) $outline(row2) $cluster_density
 
 # The south and north channels carry the port 0 buses of rows 1 and 3.
 partial_blockage $outline(core_left) $outline(core_bottom) $outline(core_right) $outline(row1) $channel_density

@@ -14,7 +14,9 @@
 # pushed over the row 3 macros and into the notch (runs G1, R1 to R3). A
 # spine sized at 55% was packed to 62% by repair and the tree, and detailed
 # routing left 21,000 violations in it, most on the transforms' met1 (run R6).
-# It is now sized at 45%, so the outline starts further below the 42% target.
+# At 45% the spine routed, but the placer pushed a CIC into the channels and
+# its buses were routed over the SRAMs (runs R10 and R11). It is now sized at
+# 40%, so the outline starts further below the 42% target (run R14).
 array set ::rule {
     site_width         0.46
     row_height         2.72
@@ -28,7 +30,7 @@ array set ::rule {
     north_channel      60.0
     cluster_channel    80.0
     shortest_row       14.0
-    spine_density      0.45
+    spine_density      0.40
     channel_density    0.45
     target_utilization 0.42
     deep_utilization   0.48

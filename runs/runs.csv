@@ -19,3 +19,14 @@ R6,deep,5_1_grt,,,,8197,,
 R6,base,6_final (signoff),-2.031,,-2.114,,21365 router / 5214 deck,615625
 R6,deep,6_final (signoff),-9.735,,-2.576,,33309 router / 9830 deck,619482
 R7,base,5_2_route after two rounds (cells padded one site),,,,10153,60574 router,
+R8,base,3_place + global route (spine 55%, channels 70%; 0.45/0.35/0.10/0.10),,,,9508,,
+R9,base,3_place + global route (spine 45%, channels 70%; 0.45/0.35/0.10/0.10),,,,7265,,
+R9,base,5_1_grt (0.30/0.25/0.10/0.10),,,,5005,62376 router after two rounds,
+R10,base,5_2_route stopped after eight rounds (0.45/0.35/0.10/0.10),,,,10714,7356 router,
+R11,base,5_1_grt,,,,14615,,
+R11,deep,5_1_grt,,,,27550,,
+R12,base,3_place + global route (column channels 20%),,,,4781,,
+R11,base,5_2_route first three rounds,,,,,76668 / 46196 / 42324 router,
+R11,deep,5_2_route stopped after two rounds,,,,,96350 / 65347 router,
+R13,base,3_3_place_gp (spine region),,,,GPL-0305 divergence,,
+R14,base,3_place + global route (spine 40%; channels 20%; cluster 45%),,,,1196,,

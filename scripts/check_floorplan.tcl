@@ -254,16 +254,18 @@ foreach row [$block getRows] {
         incr notch_rows
     }
 }
-verdict [expr {$notch_cells == 0 && $notch_rows == 0 && ($over_macros == 0 || !$legalized) && $unplaced == 0}] \
-    "notch and macros free of cells" [format "%s%d cells and %d rows in the notch, %d cells on macros%s, %d unplaced" \
-    [expr {$legalized ? "" : "by centre, "}] $notch_cells $notch_rows $over_macros \
-    [expr {$legalized ? "" : " until legalization"}] $unplaced]
+# Global placement may leave cells in the notch and on macros, which the
+# legalization hook moves out, so before legalization only rows count there.
+verdict [expr {($notch_cells == 0 || !$legalized) && $notch_rows == 0 && ($over_macros == 0 || !$legalized) && $unplaced == 0}] \
+    "notch and macros free of cells" [format "%s%d cells%s and %d rows in the notch, %d cells on macros%s, %d unplaced" \
+    [expr {$legalized ? "" : "by centre, "}] $notch_cells [expr {$legalized ? "" : " until legalization"}] \
+    $notch_rows $over_macros [expr {$legalized ? "" : " until legalization"}] $unplaced]
 
 set partial 0
 set corner_kept 0
 foreach blockage [$block getBlockages] {
     set density [$blockage getMaxDensity]
-    if {$density > 0 && $density <= 45.0} {
+    if {$density > 0 && $density < 100.0} {
         incr partial
     }
     set box [$blockage getBBox]

@@ -17,14 +17,22 @@ density of standard cells. The notch is at the north-east corner.*
 **The design is not signed off.** The first full pass (run R6) took both
 revisions from one netlist through the clock tree, routing and GDS, and
 through a full `signoff run` each. Every miss stands in `signoff/pending` with
-its figure. Detailed routing does not yet converge in the spine, where the
-two sliding DFTs sit, so routing, DRC, LVS and timing fail. The ten SRAMs block
-met1 to met4 over 71% of the core, and no outline at the specified 42%
-starting utilization could be routed globally (runs G1 and R1 to R5), so the
-channels were widened and the base revision starts at 32.78%.
+its figure. The second pass (runs R8 to R14) sized the spine at 45%, derated
+met1 and met2 for global routing, joined the SRAM supply rings to the grid,
+rebuilt the clock and reset trees, buffered the scan ports and scan enables,
+repairs antennas on the global routes, and adds an ECO stage on the routed
+layout. Detailed routing has not yet converged: with the spine at 45% it
+routed, but global routing pushed wires over the SRAMs where the CICs of the
+Q path had left the spine for the channels. The spine is now sized at 40% and
+the channels held at 20%, which cut global-route overflow at placement from
+7,265 to 1,196 units (`runs/routing_second_pass.rst`). The ten
+SRAMs block met1 to met4 over 71% of the core, and no outline at the specified
+42% starting utilization could be routed globally (runs G1 and R1 to R5), so
+the base revision starts at 27.73%.
 
 The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
-from a report, a review or a failing test, and is recorded in `runs/`.
+from a report, a review or a failing test, and is recorded in `runs/` (one so
+far, `runs/rtl_log_row_quotient.rst`).
 
 ## Targets and results
 
@@ -34,7 +42,7 @@ Each figure names the run that made it (records in `runs/`).
 |---|---|---|---|
 | Setup at ss_100C_1v60, func, routed and extracted | 0 or more | base -2.031 ns, deep -9.735 ns (clock-gate enable) | R6, signoff |
 | Hold at ss, tt and ff, both modes | 0 or more | base -2.114 ns, deep -2.576 ns (SRAM address pins) | R6, signoff |
-| Starting utilization | base 42%, deep at most 48% | base 32.78%, deep 35.21% | R6 |
+| Starting utilization | base 42%, deep at most 48% | base 27.73%, deep 29.59% | R14 floorplan |
 | Final utilization (cells over the core less macros) | | base 41.99%, deep 45.38% | R6, make utilization |
 | Cells | 38,000 planned, 76,000 ceiling | 66,905 synthesized at CIC_STAGES = 3 | R6, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
@@ -47,11 +55,11 @@ Each figure names the run that made it (records in `runs/`).
 | Gate-level bench, synthesized and final netlists | pass | pass, both revisions | R6, signoff gatesim |
 | Equivalence of the final netlist | proved | proved, both revisions | R6, signoff equiv |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -68.00 um in order | R6, make compare-pins |
-| Routing on met1 to met4 | clean | base 21,365, deep 33,309 router violations | R6 |
+| Routing on met1 to met4 | clean | base 21,365, deep 33,309 router violations after four rounds; trial base 7,356 after eight rounds | R6, R10 |
 | DRC, LVS | clean | base 5,214 DRC markers, LVS shorts and supply opens | R6, signoff |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core up to 10.10 ns, skew 3.645 ns (base) | R6, make clock-tree |
-| Static IR drop | 3% per rail | not computed, the SRAM rings are not joined to the block grid | R6 |
-| Die | | 3002.42 x 1689.12 um, L-shaped | R6 |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core up to 10.10 ns, skew 3.645 ns (base, routed); 5.446 ns and 0.399 ns over registers and SRAM pins at the tree stage | R6 and R11, make clock-tree |
+| Static IR drop | 3% per rail | VPWR 0.88%, VGND 0.77% on the R6 base layout with the ring stubs added by script | R6 layout, signoff ir |
+| Die | | 3002.42 x 1778.88 um, L-shaped | R14 floorplan |
 
 ## Tools
 
