@@ -109,7 +109,8 @@ against 7,265 in R9, with 241 on met1, 784 on met2, 136 on met3 and 35 on
 met4. The zoom view's CIC of the Q path then sat in the spine. Most of the
 main view's (2,585 of 3,531 cells) still sat in the cluster channel, whose
 wires no longer crossed a macro row there. This is the outline that the
-scripts now build.
+scripts now build. After the tree, the flow's own global route of R14 overflowed 2,157
+units (met1 360, met2 1,351, met3 282, met4 164), against 14,615 in R11.
 
 3. SRAM ring stubs on the R6 layout
 ===================================

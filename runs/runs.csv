@@ -30,3 +30,4 @@ R11,base,5_2_route first three rounds,,,,,76668 / 46196 / 42324 router,
 R11,deep,5_2_route stopped after two rounds,,,,,96350 / 65347 router,
 R13,base,3_3_place_gp (spine region),,,,GPL-0305 divergence,,
 R14,base,3_place + global route (spine 40%; channels 20%; cluster 45%),,,,1196,,
+R14,base,5_1_grt,,,,2157,,
