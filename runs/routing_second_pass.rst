@@ -110,7 +110,10 @@ met4. The zoom view's CIC of the Q path then sat in the spine. Most of the
 main view's (2,585 of 3,531 cells) still sat in the cluster channel, whose
 wires no longer crossed a macro row there. This is the outline that the
 scripts now build. After the tree, the flow's own global route of R14 overflowed 2,157
-units (met1 360, met2 1,351, met3 282, met4 164), against 14,615 in R11.
+units (met1 360, met2 1,351, met3 282, met4 164), against 14,615 in R11. The
+deep revision's overflowed 5,095 units, against 27,550 in R11. The router's
+first rounds on the base revision left 54,366 and 32,298 violations, against
+76,668 and 46,196 in R11 and 66,837 and 38,009 in R10.
 
 3. SRAM ring stubs on the R6 layout
 ===================================
@@ -161,7 +164,7 @@ stage (``make -f flow/flow.mk flow-global-route`` on four threads, then
      - insertion 5.446 ns, skew 0.399 ns over registers and SRAM pins
      -
    * - Router rounds
-     - 76,668, 46,196, 42,324
+     - 76,668, 46,196, 42,324, 19,895, 13,682, 11,110, 10,612, 10,079
      - 96,350, 65,347 (stopped)
 
 5. Open
