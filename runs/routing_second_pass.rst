@@ -112,8 +112,9 @@ wires no longer crossed a macro row there. This is the outline that the
 scripts now build. After the tree, the flow's own global route of R14 overflowed 2,157
 units (met1 360, met2 1,351, met3 282, met4 164), against 14,615 in R11. The
 deep revision's overflowed 5,095 units, against 27,550 in R11. The router's
-first rounds on the base revision left 54,366 and 32,298 violations, against
-76,668 and 46,196 in R11 and 66,837 and 38,009 in R10.
+first four rounds on the base revision left 54,366, 32,298, 30,508 and
+10,985 violations, against 76,668, 46,196, 42,324 and 19,895 in R11 and
+66,837, 38,009, 34,958 and 14,604 in R10.
 
 3. SRAM ring stubs on the R6 layout
 ===================================
@@ -164,7 +165,7 @@ stage (``make -f flow/flow.mk flow-global-route`` on four threads, then
      - insertion 5.446 ns, skew 0.399 ns over registers and SRAM pins
      -
    * - Router rounds
-     - 76,668, 46,196, 42,324, 19,895, 13,682, 11,110, 10,612, 10,079
+     - 76,668, 46,196, 42,324, 19,895, 13,682, 11,110, 10,612, 10,079, 9,400
      - 96,350, 65,347 (stopped)
 
 5. Open
