@@ -112,9 +112,11 @@ wires no longer crossed a macro row there. This is the outline that the
 scripts now build. After the tree, the flow's own global route of R14 overflowed 2,157
 units (met1 360, met2 1,351, met3 282, met4 164), against 14,615 in R11. The
 deep revision's overflowed 5,095 units, against 27,550 in R11. The router's
-first four rounds on the base revision left 54,366, 32,298, 30,508 and
-10,985 violations, against 76,668, 46,196, 42,324 and 19,895 in R11 and
-66,837, 38,009, 34,958 and 14,604 in R10.
+rounds on the base revision left 54,366, 32,298, 30,508, 10,985, 4,776,
+2,855, 2,068 and 1,683 violations, against 76,668, 46,196, 42,324, 19,895,
+13,682, 12,003, 11,110 and 10,612 in R11 and 66,837, 38,009, 34,958, 14,604,
+9,535, 8,235, 7,692 and 7,356 in R10. R11's base revision ended detailed
+routing at 8,525.
 
 3. SRAM ring stubs on the R6 layout
 ===================================
@@ -165,7 +167,8 @@ stage (``make -f flow/flow.mk flow-global-route`` on four threads, then
      - insertion 5.446 ns, skew 0.399 ns over registers and SRAM pins
      -
    * - Router rounds
-     - 76,668, 46,196, 42,324, 19,895, 13,682, 11,110, 10,612, 10,079, 9,400
+     - 76,668, 46,196, 42,324, 19,895, 13,682, 12,003, 11,110, 10,612, 10,079,
+       9,400, 8,525
      - 96,350, 65,347 (stopped)
 
 5. Open

@@ -26,10 +26,10 @@ R10,base,5_2_route stopped after eight rounds (0.45/0.35/0.10/0.10),,,,10714,735
 R11,base,5_1_grt,,,,14615,,
 R11,deep,5_1_grt,,,,27550,,
 R12,base,3_place + global route (column channels 20%),,,,4781,,
-R11,base,5_2_route first nine rounds,,,,,76668 / 46196 / 42324 / 19895 / 13682 / 11110 / 10612 / 10079 / 9400 router,
+R11,base,5_2_route (all rounds),,,,,76668 / 46196 / 42324 / 19895 / 13682 / 12003 / 11110 / 10612 / 10079 / 9400 / 8525 router,
 R11,deep,5_2_route stopped after two rounds,,,,,96350 / 65347 router,
 R13,base,3_3_place_gp (spine region),,,,GPL-0305 divergence,,
 R14,base,3_place + global route (spine 40%; channels 20%; cluster 45%),,,,1196,,
 R14,base,5_1_grt,,,,2157,,
 R14,deep,5_1_grt,,,,5095,,
-R14,base,5_2_route first four rounds,,,,,54366 / 32298 / 30508 / 10985 router,
+R14,base,5_2_route first eight rounds,,,,,54366 / 32298 / 30508 / 10985 / 4776 / 2855 / 2068 / 1683 router,

@@ -25,7 +25,8 @@ layout. Detailed routing has not yet converged: with the spine at 45% it
 routed, but global routing pushed wires over the SRAMs where the CICs of the
 Q path had left the spine for the channels. The spine is now sized at 40% and
 the channels held at 20%, which cut global-route overflow at placement from
-7,265 to 1,196 units (`runs/routing_second_pass.rst`). The ten
+7,265 to 1,196 units, and the base revision's router came down to 1,683
+violations in eight rounds (`runs/routing_second_pass.rst`). The ten
 SRAMs block met1 to met4 over 71% of the core, and no outline at the specified
 42% starting utilization could be routed globally (runs G1 and R1 to R5), so
 the base revision starts at 27.73%.
@@ -55,7 +56,7 @@ Each figure names the run that made it (records in `runs/`).
 | Gate-level bench, synthesized and final netlists | pass | pass, both revisions | R6, signoff gatesim |
 | Equivalence of the final netlist | proved | proved, both revisions | R6, signoff equiv |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -68.00 um in order | R6, make compare-pins |
-| Routing on met1 to met4 | clean | base 21,365, deep 33,309 router violations after four rounds; trial base 7,356 after eight rounds | R6, R10 |
+| Routing on met1 to met4 | clean | base 21,365, deep 33,309 router violations after four rounds; base 1,683 after eight rounds on the present outline, still routing | R6, R14 |
 | DRC, LVS | clean | base 5,214 DRC markers, LVS shorts and supply opens | R6, signoff |
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core up to 10.10 ns, skew 3.645 ns (base, routed); 5.446 ns and 0.399 ns over registers and SRAM pins at the tree stage | R6 and R11, make clock-tree |
 | Static IR drop | 3% per rail | VPWR 0.88%, VGND 0.77% on the R6 base layout with the ring stubs added by script | R6 layout, signoff ir |
