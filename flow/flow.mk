@@ -7,11 +7,13 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
 VIEWS_DIR    ?= $(FLOW_BUILD)/views
 REVISION     ?= base
-NUM_CORES    ?= 8
+NUM_CORES    ?= 7
 
-# Each revision runs on its own eight cores, so both can run side by side.
-FLOW_CPUS_base ?= 0-7
-FLOW_CPUS_deep ?= 7-14
+# Each revision runs on its own seven cores, so both can run side by side
+# with one core left for the rest; detailed routing repeats exactly only at
+# the same thread count.
+FLOW_CPUS_base ?= 0-6
+FLOW_CPUS_deep ?= 7-13
 FLOW_CPUS      ?= $(FLOW_CPUS_$(REVISION))
 
 NOTCH_DEEPENING_base = 0
@@ -122,6 +124,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inp
 
 CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
 ROUTE_HOOKS    = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl
+DROUTE_HOOKS   = $(FLOW_DIR)/droute.mk
 FINAL_OUTPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 
 $(RESULTS)/cts.inputs: $(CTS_HOOKS) FORCE
@@ -130,13 +133,16 @@ $(RESULTS)/cts.inputs: $(CTS_HOOKS) FORCE
 $(RESULTS)/route.inputs: $(ROUTE_HOOKS) FORCE
 	$(content_stamp)
 
+$(RESULTS)/droute.inputs: $(DROUTE_HOOKS) FORCE
+	$(content_stamp)
+
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.inputs
 	$(ORFS_REVISION) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/route.inputs
 	$(ORFS_REVISION) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/droute.inputs
 	$(ORFS_REVISION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/final.inputs: $(FLOW_DIR)/final.mk $(FLOW_DIR)/pre_final.tcl FORCE

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.mk : global and detailed routing settings
+# route.mk : global routing and antenna settings
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
@@ -14,11 +14,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
-# Detailed routing is bounded at ten rounds, so that a layout that has not
-# converged still reaches the ECO stage, whose router continues the repair.
-# The first rounds take 10 to 15 minutes each on eight threads (run R10).
-export DETAILED_ROUTE_END_ITERATION = 10
-
 # Antennas are repaired on the global routes by post_grt.tcl, with a ratio
 # margin that the flow's own repair there lacks. What detailed routing leaves
 # is repaired by the ECO stage after its own detailed route, so the flow's
@@ -26,3 +21,6 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # out too.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed routing has its own settings file and stamp.
+include $(FLOW_DIR)/droute.mk
