@@ -244,13 +244,9 @@ ci-flow:
 # Layout picture of a stage, PICTURE=path.png
 # -----------------------------------------------------------------------------
 
-PICTURE        ?= $(RESULTS)/$(STAGE).png
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PLATFORM_LEFS  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-                 $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PICTURE ?= $(RESULTS)/$(STAGE).png
 
+# Standard cells as a density map, macros in grey, read from the database.
 flow-picture:
-	echo 'read_db $(RESULTS)/$(STAGE).odb; write_def $(RESULTS)/$(STAGE).def' > $(RESULTS)/picture.tcl
-	openroad -exit -no_init $(RESULTS)/picture.tcl > /dev/null
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(RESULTS)/$(STAGE).def $(PICTURE) \
-	    $(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM_NAME).lef
+	taskset -c $(FLOW_CPUS) openroad -python -exit $(PROJECT_ROOT)/scripts/layout_picture.py \
+	    $(RESULTS)/$(STAGE).odb $(PICTURE)
