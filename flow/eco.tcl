@@ -150,19 +150,15 @@ utl::info FLW 962 "ECO reroutes [dict size $rerouted] nets."
 
 global_route -end_incremental -allow_congestion
 
-# Every detailed route here visits the whole block, and on a layout with
-# violations left each of its rounds costs about as much as one of the
-# flow's. Each route stops after four rounds, and antenna repair, which needs
-# a route of its own, after two repairs.
-set route_arguments [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 3 -verbose 1]
-detailed_route {*}$route_arguments
-
-for {set round 0} {$round < 2} {incr round} {
-    if {[check_antennas] == 0 || ![repair_antennas -ratio_margin 30 -allow_congestion]} {
-        break
-    }
-    detailed_route {*}$route_arguments
-}
+# The touched nets are routed in one detailed route. Each antenna repair here
+# needs a route of its own, and each such route started over near the
+# router's first rounds (run R15, base revision, with two repair rounds: 2,243
+# violations after the first route, 5,568 after the second and 9,244 after the
+# third, against 432 before the ECO). Antennas were repaired on the global
+# routes ahead of the flow's detailed route, so the few that the ECO's nets
+# break are reported and left to sign-off. The route is bounded at thirteen
+# rounds.
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 12 -verbose 1
 check_antennas -report_file $reports/5_4_eco_antennas.log
 
 # -----------------------------------------------------------------------------
