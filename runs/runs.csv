@@ -33,3 +33,9 @@ R14,base,3_place + global route (spine 40%; channels 20%; cluster 45%),,,,1196,,
 R14,base,5_1_grt,,,,2157,,
 R14,deep,5_1_grt,,,,5095,,
 R14,base,5_2_route first eight rounds,,,,,54366 / 32298 / 30508 / 10985 / 4776 / 2855 / 2068 / 1683 router,
+R14,base,4_cts clock tree (clk_core ss insertion 1.424 to 5.161 ns; skew 0.447 ns),,,,,,
+R14,deep,4_cts clock tree (clk_core ss insertion 1.416 to 5.178 ns; skew 0.413 ns),,,,,,
+R15,base,5_2_route 21 rounds,,,,,54366 / 32298 / 30508 / 10985 / 4776 / 2855 / 2068 / 1683 / 1444 / 1409 / 1006 / 836 / 699 / 610 / 565 / 519 / 484 / 852 / 538 / 507 / 432 router,
+R15,deep,5_2_route 21 rounds,,,,,64648 / 39216 / 37642 / 16108 / 8014 / 5565 / 4396 / 3946 / 3459 / 3134 / 2608 / 2350 / 2117 / 1958 / 1905 / 1781 / 1674 / 2825 / 1847 / 1501 / 1270 router,
+R15,base,5_4_eco first version (two antenna rounds; stopped; slack before repair),-3.302,-3.703,-0.050,,25708 / 6902 / 5989 / 2243 then 16141 / 8333 / 7829 / 5568 then 10803 / 9291 / 9244 router,
+R16,base,4_cts trial (gates on the trunk; clk_core ss insertion 1.057 to 4.695 ns; skew 0.373 ns),0.454,,0.149,,,

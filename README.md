@@ -11,25 +11,21 @@ revisions (`base` and `deep`) from one netlist.
 
 ![Routed base revision](runs/zoomraster_base_routed.png)
 
-*Base revision after routing (run R6). The SRAMs are grey, and blue shows the
-density of standard cells. The notch is at the north-east corner.*
+*Base revision after routing and the ECO (run R15). The SRAMs are grey, and
+blue shows the density of standard cells. The notch is at the north-east
+corner.*
 
-**The design is not signed off.** The first full pass (run R6) took both
-revisions from one netlist through the clock tree, routing and GDS, and
-through a full `signoff run` each. Every miss stands in `signoff/pending` with
-its figure. The second pass (runs R8 to R14) sized the spine at 45%, derated
-met1 and met2 for global routing, joined the SRAM supply rings to the grid,
-rebuilt the clock and reset trees, buffered the scan ports and scan enables,
-repairs antennas on the global routes, and adds an ECO stage on the routed
-layout. Detailed routing has not yet converged: with the spine at 45% it
-routed, but global routing pushed wires over the SRAMs where the CICs of the
-Q path had left the spine for the channels. The spine is now sized at 40% and
-the channels held at 20%, which cut global-route overflow at placement from
-7,265 to 1,196 units, and the base revision's router came down to 1,683
-violations in eight rounds (`runs/routing_second_pass.rst`). The ten
-SRAMs block met1 to met4 over 71% of the core, and no outline at the specified
-42% starting utilization could be routed globally (runs G1 and R1 to R5), so
-the base revision starts at 27.73%.
+**The design is not signed off.** Run R15 took both revisions of the present
+outline from one netlist through the clock tree, routing, the ECO stage and
+GDS, and through a full `signoff run` each (`runs/full_pass_second.rst`).
+Every miss stands in `signoff/pending` with its figure. The base revision
+routed to 591 violations and 816 DRC markers, with setup missed only on the
+main view's clock-gate enable and VPWR and VGND each in one piece. The deep
+revision routed to 1,270 router violations, but its ECO stopped on a pin
+without access (DRT-1231), so its last full sign-off is still run R6's.
+The ten SRAMs block met1 to met4 over 71% of the core, and no outline at the
+specified 42% starting utilization could be routed globally (runs G1 and R1
+to R5), so the base revision starts at 27.73%.
 
 The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in `runs/` (one so
@@ -41,26 +37,30 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, func, routed and extracted | 0 or more | base -2.031 ns, deep -9.735 ns (clock-gate enable) | R6, signoff |
-| Hold at ss, tt and ff, both modes | 0 or more | base -2.114 ns, deep -2.576 ns (SRAM address pins) | R6, signoff |
+| Setup, func, routed and extracted | 0 or more | base ss -10.271 ns (main view clock-gate enable, 21 endpoints), tt +0.032 ns, ff +2.511 ns; deep ss -9.735 ns | R15 base, R6 deep, signoff |
+| Setup, shift | 0 or more | base ss +16.889 ns | R15, signoff |
+| Hold at ss, tt and ff, both modes | 0 or more | base +0.208 / +0.017 / -0.011 ns; deep down to -2.576 ns | R15 base, R6 deep, signoff |
+| Recovery at ss | 0 or more | base -1.501 ns (core reset synchronizer) | R15, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 27.73%, deep 29.59% | R14 floorplan |
-| Final utilization (cells over the core less macros) | | base 41.99%, deep 45.38% | R6, make utilization |
-| Cells | 38,000 planned, 76,000 ceiling | 66,905 synthesized at CIC_STAGES = 3 | R6, signoff size |
+| Final utilization (cells over the core less macros) | at most 70% | base 36.57% | R15, make utilization |
+| Cells | 38,000 planned, 76,000 ceiling | 66,948 synthesized, 76,820 placed with taps, tree and repair | R15, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
-| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | R6, signoff |
-| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains of 235 to 1,083 flops shift their full length | R6 base and deep, make scan-flush |
-| No unknown control output after reset | | passes on the RTL and the routed base netlist | R6, make xcheck |
+| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | R15, signoff |
+| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains of 235 to 1,083 flops shift their full length | R15 base, make scan-flush |
+| No unknown control output after reset | | passes on the RTL and the final base netlist | R15, make xcheck |
 | Line and branch coverage | 90% | 99.5% and 98.7% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| Gate-level bench, synthesized and final netlists | pass | pass, both revisions | R6, signoff gatesim |
-| Equivalence of the final netlist | proved | proved, both revisions | R6, signoff equiv |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| Gate-level bench, synthesized and final netlists | pass | pass | R15 base, signoff gatesim |
+| Equivalence of the final netlist | proved | proved | R15 base, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -68.00 um in order | R6, make compare-pins |
-| Routing on met1 to met4 | clean | base 21,365, deep 33,309 router violations after four rounds; base 1,683 after eight rounds on the present outline, still routing | R6, R14 |
-| DRC, LVS | clean | base 5,214 DRC markers, LVS shorts and supply opens | R6, signoff |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core up to 10.10 ns, skew 3.645 ns (base, routed); 5.446 ns and 0.399 ns over registers and SRAM pins at the tree stage | R6 and R11, make clock-tree |
-| Static IR drop | 3% per rail | VPWR 0.88%, VGND 0.77% on the R6 base layout with the ring stubs added by script | R6 layout, signoff ir |
-| Die | | 3002.42 x 1778.88 um, L-shaped | R14 floorplan |
+| Routing on met1 to met4 | clean | base 591 violations; deep 1,270 after the router, no final layout | R15, signoff routing |
+| DRC, LVS | clean | base 816 DRC markers, 5 shorts and 2,415 wire contacts at SRAM edges | R15, signoff |
+| Antennas | clean | base 110 nets over the rule, on nets that the ECO rerouted | R15, signoff |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | base clk_core 1.734 to 6.326 ns, skew 1.218 ns over registers and SRAM pins (routed); 5.161 ns and 0.447 ns at the tree stage | R15 and R14, make clock-tree |
+| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.740 ns at ss, 202.8 ps at tt on 8 pins | R15, signoff clocks |
+| Static IR drop | 3% per rail | base VPWR 0.82%, VGND 0.89% | R15, signoff ir |
+| Die | | 3002.42 x 1778.88 um, L-shaped | R15 |
 
 ## Tools
 
