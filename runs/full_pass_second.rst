@@ -193,7 +193,13 @@ clk_core insertion delay of 1.734 to 6.326 ns and a skew of 1.218 ns over
 registers and SRAM pins at ss, against 5.161 ns and 0.447 ns at the tree
 stage. The scan flush shifted all eight chains (7,812 flops, 2,182 shift
 cycles) through the final netlist, and ``make xcheck`` on the final netlist
-found no unknown control output in 1,000 cycles after reset.
+found no unknown control output in 1,000 cycles after reset. ``make handoff
+REVISION=base`` wrote the GDS, LEF abstract, netlist, pin list, SDC of both
+modes and Liberty models and SPEF of three corners, and its checks passed.
+``make compare-pins`` between the base revision's final layout and the deep
+revision's routed layout (5_route.odb, whose pins are those of its floorplan)
+found the 75 west, east and south pins identical and the 91 notch pins in the
+same order and layer, moved by -73.44 um (-4.13% of the height).
 
 6. Clock tree
 =============
@@ -239,8 +245,8 @@ the flow.
 ===========
 
 - The deep revision has no final layout in R15 (DRT-1231 in the ECO), so it
-  had no sign-off run, no own checks and no hand-off views, and the pin
-  comparison between the revisions was not run on R15. Its figures in
+  had no sign-off run, no own checks and no hand-off views. The pin
+  comparison read its routed layout instead. Its figures in
   ``signoff/pending`` are still those of run R6.
 - ``make signoff`` was not run end to end from a clean checkout. R15 ran its
   stages one by one from R14's global routes.

@@ -53,7 +53,7 @@ Each figure names the run that made it (records in `runs/`).
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | Gate-level bench, synthesized and final netlists | pass | pass | R15 base, signoff gatesim |
 | Equivalence of the final netlist | proved | proved | R15 base, signoff equiv and rtl |
-| West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -68.00 um in order | R6, make compare-pins |
+| West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R15 (deep at 5_route), make compare-pins |
 | Routing on met1 to met4 | clean | base 591 violations; deep 1,270 after the router, no final layout | R15, signoff routing |
 | DRC, LVS | clean | base 816 DRC markers, 5 shorts and 2,415 wire contacts at SRAM edges | R15, signoff |
 | Antennas | clean | base 110 nets over the rule, on nets that the ECO rerouted | R15, signoff |
