@@ -148,8 +148,10 @@ sits behind the gate, and the enable crosses the spine twice on long wires
 the base revision passed 18 checks, among them grid, macros, ir, rtl, equiv,
 gatesim, placement and power. Its verdict was FAIL only because the pending
 rows of grid, macros, ir and rtl had nothing left to fail under them, and
-those rows are removed. Every other miss is on a pending row, and the
-following table gives the figures.
+those rows are removed. Run again with the rows removed (``--out``
+build/signoff/zoomraster-base-final), it gave SIGNOFF OPEN: 22 checks passed,
+and routing, antenna, drc, lvs, slack, clocks and electrical are open on their
+pending rows. The following table gives the figures.
 
 .. list-table:: Sign-off of the base revision (run R15)
    :header-rows: 1
