@@ -15,15 +15,15 @@ revisions (`base` and `deep`) from one netlist.
 blue shows the density of standard cells. The notch is at the north-east
 corner.*
 
-**The design is not signed off.** Run R15 took both revisions of the present
-outline from one netlist through the clock tree, routing, the ECO stage and
-GDS, and through a full `signoff run` each (`runs/full_pass_second.rst`).
-Every miss stands in `signoff/pending` with its figure. The base revision's
-verdict is SIGNOFF OPEN, with 22 checks passed. It routed to 591 violations
-and 816 DRC markers, with setup missed only on the main view's clock-gate
-enable and VPWR and VGND each in one piece. The deep
-revision routed to 1,270 router violations, but its ECO stopped on a pin
-without access (DRT-1231), so its last full sign-off is still run R6's.
+**The design is not signed off.** Run R15 took the base revision of the
+present outline through the clock tree, routing, the ECO stage and GDS, and
+through a full `signoff run` (`runs/full_pass_second.rst`). Its verdict is
+SIGNOFF OPEN, with 22 checks passed and every miss on `signoff/pending` with
+its figure. It routed to 591 violations and 816 DRC markers, with setup
+missed only on the main view's clock-gate enable and VPWR and VGND each in
+one piece. The deep revision, from the same netlist and scripts, routed to
+1,270 router violations, but its ECO stopped on a pin without access
+(DRT-1231), so its last full sign-off is still that of run R6.
 The ten SRAMs block met1 to met4 over 71% of the core, and no outline at the
 specified 42% starting utilization could be routed globally (runs G1 and R1
 to R5), so the base revision starts at 27.73%.
