@@ -1,15 +1,16 @@
 ..
    -----------------------------------------------------------------------------
-   full_pass_second.rst : second full pass of both revisions and sign-off
+   full_pass_second.rst : second full pass and the base revision's sign-off
    -----------------------------------------------------------------------------
 
-=========================================================
-Run R15: routing, ECO and sign-off of both revisions
-=========================================================
+=====================================================================
+Run R15: routing and ECO of both revisions, sign-off of the base one
+=====================================================================
 
 Run R15 takes both revisions of the present outline (spine at 40%, channels
-at 20%, cluster channels at 45%) from run R14's global routes to the GDS and a
-full ``signoff run`` each. The placement, clock tree and global routes are
+at 20%, cluster channels at 45%) from run R14's global routes through
+detailed routing and the ECO stage. The base revision went on to its GDS and a
+full ``signoff run``, and the deep revision's ECO stopped (section 3). The placement, clock tree and global routes are
 R14's, whose scripts are the same as R15's up to global routing. Detailed
 routing is bounded at twenty rounds (``flow/droute.mk``), and both revisions
 ran side by side on seven threads each (``make -f flow/flow.mk flow-final``).
