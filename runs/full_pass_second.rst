@@ -7,13 +7,14 @@
 Run R15: routing and ECO of both revisions, sign-off of the base one
 =====================================================================
 
-Run R15 takes both revisions of the present outline (spine at 40%, channels
-at 20%, cluster channels at 45%) from run R14's global routes through
-detailed routing and the ECO stage. The base revision went on to its GDS and a
-full ``signoff run``, and the deep revision's ECO stopped (section 3). The placement, clock tree and global routes are
-R14's, whose scripts are the same as R15's up to global routing. Detailed
-routing is bounded at twenty rounds (``flow/droute.mk``), and both revisions
-ran side by side on seven threads each (``make -f flow/flow.mk flow-final``).
+Run R15 takes both revisions of the present outline (spine at 40%, channels at
+20%, cluster channels at 45%) from run R14's global routes through detailed
+routing and the ECO stage. The base revision went on to its GDS and a full
+``signoff run``, and the deep revision's ECO stopped (section 3). The
+placement, clock tree and global routes are R14's, whose scripts are the same
+as R15's up to global routing. Detailed routing is bounded at twenty rounds
+(``flow/droute.mk``), and both revisions ran side by side on seven threads each
+(``make -f flow/flow.mk flow-final``).
 
 1. Global routing and antennas
 ==============================
