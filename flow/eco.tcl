@@ -140,6 +140,50 @@ foreach net [$block getNets] {
         dict set rerouted $name $net
     }
 }
+# Pins of untouched cells next to a new or moved one can lose their access
+# point: run R15's deep revision stopped in the ECO's third routing round
+# with DRT-1231 on the input of a clock inverter (clkload43/A) that the ECO
+# had not touched, under a new wire buffer in the row above. The clock nets
+# of the cells beside each touched cell (same row, and the rows above and
+# below over the same span) are routed again with the rest. eco_route.tcl
+# adds any pin that still loses access.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cells_of_row {}
+foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend cells_of_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set touched_names {}
+foreach inst $touched {
+    dict set touched_names [$inst getName] 1
+}
+set neighbour_clock_nets 0
+foreach inst $touched {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $cells_of_row $y]} {
+            continue
+        }
+        foreach cell [dict get $cells_of_row $y] {
+            lassign $cell x_min x_max neighbour
+            if {$x_max < [$box xMin] || $x_min > [$box xMax] || [dict exists $touched_names [$neighbour getName]]} {
+                continue
+            }
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK" && ![dict exists $rerouted [$net getName]]} {
+                    dict set rerouted [$net getName] $net
+                    incr neighbour_clock_nets
+                }
+            }
+        }
+    }
+}
+utl::info FLW 963 "ECO reroutes $neighbour_clock_nets clock nets beside touched cells."
+
 foreach net [dict values $rerouted] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -150,30 +194,7 @@ utl::info FLW 962 "ECO reroutes [dict size $rerouted] nets."
 
 global_route -end_incremental -allow_congestion
 
-# The touched nets are routed in one detailed route. Each antenna repair here
-# needs a route of its own, and each such route started over near the
-# router's first rounds (run R15, base revision, with two repair rounds: 2,243
-# violations after the first route, 5,568 after the second and 9,244 after the
-# third, against 432 before the ECO). Antennas were repaired on the global
-# routes ahead of the flow's detailed route, so the few that the ECO's nets
-# break are reported and left to sign-off. The route is bounded at thirteen
-# rounds.
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 12 -verbose 1
-check_antennas -report_file $reports/5_4_eco_antennas.log
-
-# -----------------------------------------------------------------------------
-# Fill, supplies and the result
-# -----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $results/5_4_eco.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco.spef
-read_spef $results/5_4_eco.spef
-report_slack "shift, after the ECO" $timing_report
-read_sdc $constraints/func.sdc
-report_slack "func, after the ECO" $timing_report
+# Detailed routing, fill and the closing reports follow in eco_route.tcl, a
+# session of its own, so that a route that stops on a pin without access is
+# run again from here.
+write_db $results/5_4_eco_groute.odb

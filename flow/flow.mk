@@ -152,7 +152,7 @@ $(RESULTS)/final.inputs: $(FLOW_DIR)/final.mk $(FLOW_DIR)/pre_final.tcl FORCE
 # ECO on the routed layout
 # -----------------------------------------------------------------------------
 
-ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl pre_route.tcl pre_legalize.tcl notch.tcl) \
+ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl extract.tcl pre_route.tcl pre_legalize.tcl notch.tcl) \
             $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
 
 $(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
@@ -161,10 +161,26 @@ $(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
 $(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(RESULTS)/eco.inputs
 	EXTRACT_STAGE=5_route $(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 
-# The database is written ahead of the closing timing report, so an ECO that
-# stops before it is redone.
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(RESULTS)/eco.inputs
+# Repair, legalization and global routing of the touched nets.
+$(RESULTS)/5_4_eco_groute.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(RESULTS)/eco.inputs
 	$(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Detailed routing of the touched nets. A route that stops on a pin without
+# access point (DRT-1231) is run again with that pin's net routed anew, up to
+# four times; any other stop fails the stage. The database is written ahead
+# of the closing timing report, so an ECO that stops before it is redone.
+ECO_LOGS = $(subst /results/,/logs/,$(RESULTS))
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_groute.odb $(RESULTS)/eco.inputs
+	rm -f $(RESULTS)/5_4_eco_no_access.txt $(RESULTS)/5_4_eco.odb
+	for attempt in 1 2 3 4; do \
+	    if $(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then \
+	        exit 0; \
+	    fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_eco_route_$$attempt.log); \
+	    test -n "$$pins" || exit 1; \
+	    echo "$$pins" >> $(RESULTS)/5_4_eco_no_access.txt; \
+	done; \
+	exit 1
 
 .PHONY: flow-eco
 flow-eco: $(RESULTS)/5_4_eco.odb
