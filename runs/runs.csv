@@ -39,3 +39,7 @@ R15,base,5_2_route 21 rounds,,,,,54366 / 32298 / 30508 / 10985 / 4776 / 2855 / 2
 R15,deep,5_2_route 21 rounds,,,,,64648 / 39216 / 37642 / 16108 / 8014 / 5565 / 4396 / 3946 / 3459 / 3134 / 2608 / 2350 / 2117 / 1958 / 1905 / 1781 / 1674 / 2825 / 1847 / 1501 / 1270 router,
 R15,base,5_4_eco first version (two antenna rounds; stopped; slack before repair),-3.302,-3.703,-0.050,,25708 / 6902 / 5989 / 2243 then 16141 / 8333 / 7829 / 5568 then 10803 / 9291 / 9244 router,
 R16,base,4_cts trial (gates on the trunk; clk_core ss insertion 1.057 to 4.695 ns; skew 0.373 ns),0.454,,0.149,,,
+R17,base,5_4_eco (3424 nets rerouted; 13 rounds),,,,,21831 / 7022 / 6019 / 2401 / 1424 / 1139 / 1008 / 930 / 913 / 897 / 769 / 690 / 580 router,
+R17,deep,5_4_eco (3825 nets rerouted; 13 rounds),,,,,28652 / 10469 / 9070 / 5013 / 3677 / 3183 / 2832 / 2652 / 2477 / 2367 / 2155 / 1983 / 1884 router,
+R17,base,signoff (func ss; hold ff; routing; DRC),-10.267,-19.89,-0.008,,561 routing / 718 DRC,
+R17,deep,signoff (func ss; hold ff; routing; DRC),-17.234,-71.65,0.033,,1941 routing / 1938 DRC,
