@@ -318,8 +318,39 @@ module core_control (
     end
 
     // view clock enables
-    assign main_clock_enable = main_plane_active || main_busy || (main_enabled && record_running);
-    assign zoom_clock_enable = zoom_plane_active || zoom_busy || (zoom_enabled && record_running);
+    // A view's busy level is an OR over registers spread across the view, and
+    // its gate is clocked from the trunk, about 4 ns ahead of those registers.
+    // Taken straight to the gate, it missed the gate's setup check at the slow
+    // corner by 2.44 ns after global routing and by 10.27 ns at sign-off
+    // (run R15, base revision), so each gate takes the level registered here.
+    // The registered level may differ from the present one only in cycles in
+    // which the enable's other terms hold; the assertion below checks that in
+    // every bench run, and with it each enable stays as it was, cycle for
+    // cycle.
+    logic main_busy_registered;
+    logic zoom_busy_registered;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            main_busy_registered <= 1'b0;
+            zoom_busy_registered <= 1'b0;
+        end else begin
+            main_busy_registered <= main_busy;
+            zoom_busy_registered <= zoom_busy;
+        end
+    end
+
+    assign main_clock_enable = main_plane_active || main_busy_registered || (main_enabled && record_running);
+    assign zoom_clock_enable = zoom_plane_active || zoom_busy_registered || (zoom_enabled && record_running);
+
+    always_ff @(posedge clk) begin
+        if (reset_n && !main_plane_active && !(main_enabled && record_running)) begin
+            assert (main_busy_registered == main_busy);
+        end
+        if (reset_n && !zoom_plane_active && !(zoom_enabled && record_running)) begin
+            assert (zoom_busy_registered == zoom_busy);
+        end
+    end
 
     // readout and clear start only between records with both views drained
     always_ff @(posedge clk) begin
