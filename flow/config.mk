@@ -20,7 +20,7 @@ export FLOW_DIR PROJECT_ROOT
 
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # The flow drops SDC_FILE after synthesis, and the tree hook reads it again.
 export BLOCK_SDC = $(SDC_FILE)

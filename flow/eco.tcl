@@ -20,7 +20,7 @@ read_db $results/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
-read_sdc $constraints/func.sdc
+read_sdc $constraints/flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # -----------------------------------------------------------------------------
@@ -50,7 +50,7 @@ proc report_slack {title file} {
 set timing_report $reports/5_4_eco_timing.rpt
 file delete -force $timing_report
 read_spef $results/5_route.spef
-report_slack "func, before the ECO" $timing_report
+report_slack "flow constraints (func, scan controls free), before the ECO" $timing_report
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -72,16 +72,6 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FLOW_DIR)/pre_route.tcl
 global_route -start_incremental
-
-# test_mode is held by case analysis in both modes, so repair leaves its net
-# alone, and the port drove its loads across the die with a 3.8 ns slew. A
-# buffer at the pin drives them instead.
-set port_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
-set core     [$block getCoreArea]
-set buffer_x [expr {max([$core xMin], min([$core xMax], ([$port_box xMin] + [$port_box xMax]) / 2)) / double($dbu)}]
-set buffer_y [expr {max([$core yMin], min([$core yMax] - 3000, ([$port_box yMin] + [$port_box yMax]) / 2)) / double($dbu)}]
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net test_mode -location [list $buffer_x $buffer_y] \
-    -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # Pin swaps and buffer removal move connections between nets that keep their
 # sizes, which the comparison of sizes below would not see. Repair times the

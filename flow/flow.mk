@@ -73,7 +73,7 @@ LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/
                   $(FLOW_DIR)/reset_tree.tcl
 
 SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(FLOW_DIR)/config.mk \
-               $(PROJECT_ROOT)/constraints/func.sdc
+               $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that
 # digest changes, so a stage is redone when its inputs' content changes, not
@@ -122,7 +122,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inp
 # Clock tree, routing and the final layout of one revision
 # -----------------------------------------------------------------------------
 
-CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/func.sdc
+CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc
 ROUTE_HOOKS    = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl
 DROUTE_HOOKS   = $(FLOW_DIR)/droute.mk
 FINAL_OUTPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
@@ -153,7 +153,7 @@ $(RESULTS)/final.inputs: $(FLOW_DIR)/final.mk $(FLOW_DIR)/pre_final.tcl FORCE
 # -----------------------------------------------------------------------------
 
 ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl extract.tcl pre_route.tcl pre_legalize.tcl notch.tcl) \
-            $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
+            $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
 
 $(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
 	$(content_stamp)

@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 # Groups stay small because the flops of one reset cover the whole die.
 # With 24 flops to a buf_4 the leaf nets spanned 400 um and slewed 1.5 ns.
 set leaf_fanout    10
+# A leaf of the core reset with ten flops over 300 by 470 um drove 922 fF,
+# reached its flops with 5.6 ns of slew at ss and missed recovery by 1.5 ns
+# (run R15, base revision), so a leaf group also spans at most 200 um of
+# width plus height.
+set leaf_span      200
 set branch_fanout  6
 set least_sinks    32
 set leaf_master    [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -50,21 +55,24 @@ proc output_iterm {inst} {
     return NULL
 }
 
-# Groups of at most limit entries {iterm x y}, cut across the longer side
-# in proportion to the groups that each part needs.
-proc split_groups {entries limit} {
+# Groups of at most limit entries {iterm x y}, each spanning at most span
+# dbu of width plus height (0: no bound), cut across the longer side in
+# proportion to the groups that each part needs.
+proc split_groups {entries limit {span 0}} {
     set count [llength $entries]
-    if {$count <= $limit} {
-        return [list $entries]
-    }
     set xs [lsort -integer [lmap entry $entries {lindex $entry 1}]]
     set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
-    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$count <= $limit && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+        return [list $entries]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $entries]
-    set groups [expr {($count + $limit - 1) / $limit}]
-    set half   [expr {round(double($count) * ($groups / 2) / $groups)}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_groups [lrange $sorted $half end] $limit]]
+    set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set half   [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
 # A buffer at x y driving the given pins, its input left open.
@@ -151,12 +159,13 @@ dict for {root_name sinks} $sinks_of {
     # Levels from the flops upward
     set entries [lmap iterm $sinks {iterm_entry $iterm}]
     set limit   $leaf_fanout
+    set span    [expr {round($leaf_span * [$block getDbUnitsPerMicron])}]
     set master  $leaf_master
     set level   0
     set count   0
     while {[llength $entries] > $branch_fanout || $level == 0} {
         set next {}
-        foreach group [split_groups $entries $limit] {
+        foreach group [split_groups $entries $limit $span] {
             set xs [lmap entry $group {lindex $entry 1}]
             set ys [lmap entry $group {lindex $entry 2}]
             set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -168,6 +177,7 @@ dict for {root_name sinks} $sinks_of {
         }
         set entries $next
         set limit   $branch_fanout
+        set span    0
         set master  $branch_master
         incr level
     }
