@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=reset_record"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,6 +77,15 @@ plane_tvalid stay low during rst_core_n and the bank clear after it.
      - Both resets at their minimum length of 80 ns, alone, together and
        overlapping, from random traffic states, then the first accesses and a
        case compared against the model. A second run uses another seed
+   * - reset_record
+     - rst_core_n between a prefix and the first record of a case, which the
+       source sends on without a TLAST between them and keeps presenting over
+       the reset. The first reset comes after 41 samples at R 1 and 8, with the
+       next sample held at a pause, and the second after 290 samples at R 150
+       and 200 with a sample taken every cycle, so both halfbands hold an odd
+       number of inputs each time. The case (unequal_r, then mid_record) must
+       run as new records with their own record-done events, none for the
+       abandoned record, and give the model's planes
 
 4. Formal proof
 ===============
@@ -129,19 +138,17 @@ The following points are not covered, or only partly.
   be seen at the ports. The spectrum interval is measured from the pacing of
   rec_tready, which shows throughput only, so a design that delayed each
   acceptance by a fixed number of cycles would still give 257.
-- Samples that arrive after the bank clear that follows a core reset in
-  mid-record are taken as a new record, as the interface states, but the
-  testbench stops its source at each reset and does not check this.
 - The readout and clear paths of the bank are not in the formal proof.
-- Three mutants of the sign-off's draw survive. One makes the register
-  domain's reset release bypass its synchronizer, which changes only the cycle
-  in which the first transfers after presetn complete, within the wait states
-  that the interface allows. Another removes the reset of the zoom view's hit
-  broadcast register, whose one stray hit after a core reset lands during the
-  bank clear and is overwritten by it. Neither changes an outcome that the
-  interface defines, so no test at the ports can catch them. The third removes
-  the reset of the main view's halfband phase counter (odd_count). In the
-  two-state simulation the register starts at zero, as the reset would leave
-  it, so the testbench cannot see the change. It is a gap of the testbench.
-  Whether the four-state reset check would show the unknown phase was not
-  tried, because that check does not run on mutants.
+- Two mutants of the sign-off's draw survive, with 28 of 30 caught and 20 of
+  20 in the control logic. One makes the register domain's reset release
+  bypass its synchronizer, which changes only the cycle in which the first
+  transfers after presetn complete, within the wait states that the interface
+  allows. The other removes the reset of the main view's halfband fill count
+  (odd_count). The count is also cleared at the start of every record, as every
+  state of the chain must be (specification, section 2.1), and it reaches most
+  record starts non-zero anyway, so its reset changes no output. The
+  reset_record run asserts rst_core_n while both halfbands hold an odd number
+  of inputs and compares the records that follow with the model. It passes on
+  this mutant, and it fails on a halfband whose phase is carried over a core
+  reset into the next record. Neither mutant changes an outcome that the
+  interface defines, so no test at the ports can catch them.

@@ -27,6 +27,9 @@
 //                   readout and pending commands, a lost record-done event, a fetch
 //                   hit by presetn, swept over a fetch and a command
 //   reset_min       80 ns resets alone and together from random traffic states
+//   reset_record    rst_core_n between a prefix and a case that the source sends on,
+//                   after an odd sample count at a pause and an even one in full flow;
+//                   the case then runs as new records, compared with the model
 // Every run checks the stream protocols, the framing of readouts, the pause rule
 // of the record port and the quiet ports during and after rst_core_n.
 
@@ -482,6 +485,7 @@ module zoomraster_tb;
     int      job_zoom_interval [MAX_JOBS];
     bit      job_done          [MAX_JOBS];
     bit      job_aborted       [MAX_JOBS];
+    bit      job_chained       [MAX_JOBS];
     int      jobs_queued = 0;
     int      job_next = 0;
     int      source_job = -1;
@@ -492,6 +496,7 @@ module zoomraster_tb;
     int      source_gap_percent = 0;
     bit      source_abort_request = 1'b0;
     int      source_abort_below = 0;
+    bit      source_keeps_sending = 1'b0;
 
     function automatic int make_job(int record, longint not_before, bit known);
         int        job;
@@ -515,6 +520,7 @@ module zoomraster_tb;
         job_zoom_interval[job] = 0;
         job_done[job]          = 1'b0;
         job_aborted[job]       = 1'b0;
+        job_chained[job]       = 1'b0;
         jobs_queued = job + 1;
         return job;
     endfunction
@@ -574,7 +580,7 @@ module zoomraster_tb;
                     job_first_accept[job] = core_cycle;
                 note_completing(job, source_index);
                 source_index++;
-                if (rec_tlast) begin
+                if (rec_tlast || (job_chained[job] && source_index == record_length(job_record[job]))) begin
                     job_last_accept[job] = core_cycle;
                     job_done[job] = 1'b1;
                     source_job = -1;
@@ -622,7 +628,7 @@ module zoomraster_tb;
         if (source_job >= 0 && (gaps == 0 || random_below(STREAM_SOURCE, 100) >= gaps)) begin
             record = job_record[source_job];
             rec_tdata  = sample_store[record_sample_base[record] + source_index];
-            rec_tlast  = (source_index == record_length(record) - 1);
+            rec_tlast  = !job_chained[source_job] && (source_index == record_length(record) - 1);
             rec_tvalid = 1'b1;
             if (job_presented[source_job] < 0)
                 job_presented[source_job] = core_cycle;
@@ -717,9 +723,13 @@ module zoomraster_tb;
         end
     end
 
+    // A source that keeps sending holds its sample over the reset, and the
+    // core takes it after the bank clear as the first of a new record.
     always @(negedge rst_core_n) begin
-        source_abort_below = jobs_queued;
-        source_abort_request = 1'b1;
+        if (!source_keeps_sending) begin
+            source_abort_below = jobs_queued;
+            source_abort_request = 1'b1;
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -2762,6 +2772,98 @@ module zoomraster_tb;
     endtask
 
     // =========================================================================
+    // Core reset between a prefix and a case
+    // =========================================================================
+
+    // The prefix runs straight into the first record of the case, with no
+    // TLAST between them, so the core sees one record. rst_core_n is asserted
+    // while the case's first sample waits at the port, and the source keeps it
+    // presented. After the bank clear the case must arrive as new records
+    // whose planes match the model's, the abandoned record raising no event.
+    task automatic reset_into_case(input int c, input int prefix, input bit at_pause, input string what);
+        int     prefix_job;
+        int     first_job;
+        int     last_job;
+        int     record_events;
+        int     paused;
+        longint start;
+
+        record_events = event_count[EVENT_RECORD];
+        write_record_settings(prefix);
+        prefix_job = make_job(prefix, 0, 1'b1);
+        job_chained[prefix_job] = 1'b1;
+        first_job = make_job(case_first_record[c], 0, 1'b1);
+        wait_job_first_accept(prefix_job, longint'(READY_BOUND) + 4000, {what, ", prefix"});
+        write_record_settings(case_first_record[c]);
+
+        // reset point
+        source_keeps_sending = 1'b1;
+        paused = 0;
+        start = core_cycle;
+        forever begin
+            @(posedge clk_core);
+            #3;
+            if (job_first_accept[first_job] >= 0)
+                abort_run($sformatf("%s: the sample after %0d prefix samples was taken after %0d cycles, before the reset", what,
+                                    record_length(prefix), paused));
+            if (core_cycle - start > record_bound(prefix))
+                abort_run({what, ": prefix not taken"});
+            if (job_done[prefix_job])
+                paused++;
+            if (job_done[prefix_job] && (!at_pause || paused >= 40))
+                break;
+        end
+        if (!at_pause && job_stalls[prefix_job] != 0)
+            fail($sformatf("%s: prefix at 2R %0d and %0d stalled for %0d cycles", what,
+                           job_main_span[prefix_job], job_zoom_span[prefix_job], job_stalls[prefix_job]));
+        $display("   %s: rst_core_n after %0d samples at 2R %0d and %0d, next sample waiting %0d cycles", what,
+                 record_length(prefix), job_main_span[prefix_job], job_zoom_span[prefix_job], paused);
+        pulse_core_reset(RESET_MINIMUM_NS);
+        source_keeps_sending = 1'b0;
+        job_aborted[prefix_job] = 1'b1;
+
+        // samples sent on form a new record
+        wait_job_first_accept(first_job, longint'(READY_BOUND), {what, ", held sample after the bank clear"});
+        $display("   %s: held sample taken %0d cycles after rst_core_n", what, job_first_accept[first_job] - core_release_cycle);
+        wait_core_cycles(8);
+        check_record_status({what, ", new record"});
+        continue_case(c, 0, first_job, -1, last_job);
+        finish_case(c, last_job, record_events);
+        readout(2'b11, what);
+        if (event_count[EVENT_RECORD] != record_events + case_record_count[c])
+            fail($sformatf("%s: %0d record-done events for the abandoned record and %0d new ones", what,
+                           event_count[EVENT_RECORD] - record_events, case_record_count[c]));
+        compare_case(c, what);
+        check_pacing(first_job, last_job, what);
+    endtask
+
+    // Each view's halfband takes every second CIC output, so its phase is one
+    // when the record has given it an odd number of CIC outputs, floor(n / R).
+    task automatic test_reset_record();
+        int first;
+        int prefix;
+
+        source_gap_percent = 0;
+        sink_ready_percent = 100;
+
+        // 41 samples at R 1 and 8 give 41 and 5 CIC outputs. The 42nd sample
+        // completes a main decimated sample after the credit has run out, so it
+        // waits at the port.
+        set_phase("rst_core_n after an odd sample count at a pause, unequal_r sent on");
+        first = case_first_record[CASE_UNEQUAL_R];
+        prefix = add_record(record_setting(first, 0), record_setting(first, 1), record_setting(first, 2),
+                            record_setting(first, 3), record_setting(first, 4), record_setting(first, 5), 41);
+        reset_into_case(CASE_UNEQUAL_R, prefix, 1'b1, "unequal_r after rst_core_n");
+
+        // 290 samples at R 150 and 200 give one CIC output in each view, while
+        // the port takes a sample every cycle. The case's settings are written
+        // during the prefix and fetched after the reset.
+        set_phase("rst_core_n after an even sample count in full flow, mid_record sent on");
+        prefix = add_record(32'h3, 32'd149, 32'd199, 32'h1F2E_3D4C, level_word(-200, 10), level_word(-150, 12), 290);
+        reset_into_case(CASE_MID_RECORD, prefix, 1'b0, "mid_record after rst_core_n");
+    endtask
+
+    // =========================================================================
     // Main
     // =========================================================================
 
@@ -2836,6 +2938,7 @@ module zoomraster_tb;
             "reset_core":     test_reset_core();
             "reset_apb":      test_reset_apb();
             "reset_min":      test_reset_min();
+            "reset_record":   test_reset_record();
             default:          fail({"unknown test ", test_name});
         endcase
         finish_run();
