@@ -11,26 +11,32 @@ revisions (`base` and `deep`) from one netlist.
 
 ![Routed base revision](runs/zoomraster_base_routed.png)
 
-*Base revision after routing and the ECO (run R15). The SRAMs are grey, and
+*Base revision after routing and the ECO (run R17). The SRAMs are grey, and
 blue shows the density of standard cells. The notch is at the north-east
-corner.*
+corner. `runs/zoomraster_deep_routed.png` shows the deep revision.*
 
-**The design is not signed off.** Run R15 took the base revision of the
-present outline through the clock tree, routing, the ECO stage and GDS, and
-through a full `signoff run` (`runs/full_pass_second.rst`). Its verdict is
-SIGNOFF OPEN, with 22 checks passed and every miss on `signoff/pending` with
-its figure. It routed to 591 violations and 816 DRC markers, with setup
-missed only on the main view's clock-gate enable and VPWR and VGND each in
-one piece. The deep revision, from the same netlist and scripts, routed to
-1,270 router violations, but its ECO stopped on a pin without access
-(DRT-1231), so its last full sign-off is still that of run R6.
-The ten SRAMs block met1 to met4 over 71% of the core, and no outline at the
-specified 42% starting utilization could be routed globally (runs G1 and R1
-to R5), so the base revision starts at 27.73%.
+**The design is not signed off.** Run R17 took both revisions of the present
+outline from the same netlist through the clock tree, routing, the ECO stage
+and GDS, and through a full `signoff run` each (`runs/full_pass_third.rst`,
+after `runs/full_pass_second.rst` for the stages up to routing). Both
+verdicts are SIGNOFF OPEN, with every miss on `signoff/pending` with its
+figure. The base revision routed to 561 violations and 718 DRC markers, the
+deep one to 1,941 and 1,938. Both miss setup at the slow corner only on the
+main view's clock-gate enable, and both have a routing short that joins VPWR
+and VGND through a signal net. The ten SRAMs block met1 to met4 over 71% of
+the core, and no outline at the specified 42% starting utilization could be
+routed globally (runs G1 and R1 to R5), so the base revision starts at
+27.73%.
 
 The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
-from a report, a review or a failing test, and is recorded in `runs/` (one so
-far, `runs/rtl_log_row_quotient.rst`).
+from a report, a review or a failing test, and is recorded in `runs/`: the
+log_row quotient (`runs/rtl_log_row_quotient.rst`) and the registered busy
+level of the view clock enables (`runs/rtl_view_busy_register.rst`, run S3,
+from R17's setup miss). R17's layouts predate run S3. The next full pass,
+on the changed RTL, also takes the flow's constraints with the scan controls
+free (`constraints/flow.sdc`) and reset tree leaves bounded in span; at global
+routing these gave the main view's gate enable +2.24 ns at ss, against
+-2.70 ns in run R14 (run R18, base revision).
 
 ## Targets and results
 
@@ -38,30 +44,30 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed and extracted | 0 or more | base ss -10.271 ns (main view clock-gate enable, 21 endpoints), tt +0.032 ns, ff +2.511 ns; deep ss -9.735 ns | R15 base, R6 deep, signoff |
-| Setup, shift | 0 or more | base ss +16.889 ns | R15, signoff |
-| Hold at ss, tt and ff, both modes | 0 or more | base +0.208 / +0.017 / -0.011 ns; deep down to -2.576 ns | R15 base, R6 deep, signoff |
-| Recovery at ss | 0 or more | base -1.501 ns (core reset synchronizer) | R15, signoff |
+| Setup, func, routed and extracted | 0 or more | base ss -10.267 ns (main view clock-gate enable, 21 endpoints), tt +0.025 ns, ff +2.502 ns; deep ss -17.234 ns (98 endpoints), tt -3.531 ns, ff +2.612 ns | R17, signoff |
+| Setup, shift | 0 or more | base ss +16.893 ns, deep ss +9.926 ns | R17, signoff |
+| Hold at ss, tt and ff, both modes | 0 or more | base +0.223 / +0.024 / -0.008 ns; deep +0.329 / +0.119 / +0.033 ns | R17, signoff |
+| Recovery at ss | 0 or more | base -1.457 ns (core reset leaf net); deep +2.417 ns | R17, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 27.73%, deep 29.59% | R14 floorplan |
-| Final utilization (cells over the core less macros) | at most 70% | base 36.57% | R15, make utilization |
-| Cells | 38,000 planned, 76,000 ceiling | 66,948 synthesized, 76,820 placed with taps, tree and repair | R15, signoff size |
+| Final utilization (cells over the core less macros) | at most 70% | base 36.57%, deep 39.14% | R17, make utilization |
+| Cells | 38,000 planned, 76,000 ceiling | 66,948 synthesized, 76,820 (base) and 76,140 (deep) placed with taps, tree and repair | R17, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
-| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | R15, signoff |
-| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains of 235 to 1,083 flops shift their full length | R15 base, make scan-flush |
-| No unknown control output after reset | | passes on the RTL and the final base netlist | R15, make xcheck |
-| Line and branch coverage | 90% | 99.5% and 98.7% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
-| Gate-level bench, synthesized and final netlists | pass | pass | R15 base, signoff gatesim |
-| Equivalence of the final netlist | proved | proved | R15 base, signoff equiv and rtl |
-| West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R15 (deep at 5_route), make compare-pins |
-| Routing on met1 to met4 | clean | base 591 violations; deep 1,270 after the router, no final layout | R15, signoff routing |
-| DRC, LVS | clean | base 816 DRC markers, 5 shorts and 2,415 wire contacts at SRAM edges | R15, signoff |
-| Antennas | clean | base 110 nets over the rule, on nets that the ECO rerouted | R15, signoff |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | base clk_core 1.734 to 6.326 ns, skew 1.218 ns over registers and SRAM pins (routed); 5.161 ns and 0.447 ns at the tree stage | R15 and R14, make clock-tree |
-| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.740 ns at ss, 202.8 ps at tt on 8 pins | R15, signoff clocks |
-| Static IR drop | 3% per rail | base VPWR 0.82%, VGND 0.89% | R15, signoff ir |
-| Die | | 3002.42 x 1778.88 um, L-shaped | R15 |
+| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | R17, signoff |
+| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains, 7,812 flops, shift their full length in both final netlists | R17, make scan-flush |
+| No unknown control output after reset | | passes on the RTL and both final netlists | R17, make xcheck |
+| Line and branch coverage | 90% | 99.5% and 98.7% | R17, signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (R17); 28 of 30, 20 of 20 on the RTL of run S3 | signoff mutants |
+| Gate-level bench, synthesized and final netlists | pass | pass | R17, signoff gatesim |
+| Equivalence of the final netlist | proved | proved for both revisions | R17, signoff equiv and rtl |
+| West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
+| Routing on met1 to met4 | clean | base 561 violations, deep 1,941; 0 open nets | R17, signoff routing |
+| DRC, LVS | clean | base 718 DRC markers, 9 shorts (one joins VPWR and VGND), 2,296 wire contacts at SRAM edges; deep 1,938, 18 shorts (one joins VPWR and VGND), 7,888 | R17, signoff |
+| Antennas | clean | base 108 nets, deep 127, on nets that the ECO rerouted | R17, signoff |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.738 to 6.336 ns, skew 1.221 ns; deep 2.149 to 6.515 ns, skew 0.937 ns, over registers and SRAM pins | R17, make clock-tree |
+| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.744 ns at ss, 204.2 ps at tt on 8 pins; deep 0.248 ns, 131.1 ps | R17, signoff clocks |
+| Static IR drop | 3% per rail | VPWR 0.82%, VGND 0.89% in both | R17, signoff ir |
+| Die | | 3002.42 x 1778.88 um, L-shaped | R17 |
 
 ## Tools
 
@@ -99,7 +105,7 @@ flow-global-route|flow-route|flow-final REVISION=base|deep`, and
 | model/ | bit-exact Python reference model and its tests |
 | tests/ | case generator and the generated cases |
 | formal/ | SBY proof of the histogram bank |
-| constraints/ | SDC of the functional and scan shift modes |
+| constraints/ | SDC of the functional and scan shift modes, and the flow's constraints |
 | flow/ | OpenROAD-flow-scripts settings and hooks |
 | scripts/ | table generators and the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
