@@ -2,20 +2,11 @@
 # eco.tcl : timing repair of the routed layout in both modes
 # -----------------------------------------------------------------------------
 
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set constraints $::env(PROJECT_ROOT)/constraints
-
 # -----------------------------------------------------------------------------
 # Views and corners
 # -----------------------------------------------------------------------------
 
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $library
-    }
-}
+source $::env(FLOW_DIR)/eco_views.tcl
 read_db $results/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -24,32 +15,17 @@ read_sdc $constraints/flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # -----------------------------------------------------------------------------
-# Slack at both corners
+# Slack before the ECO
 # -----------------------------------------------------------------------------
-
-proc report_slack {title file} {
-    set report [open $file a]
-    puts $report "\n# $title\n"
-    close $report
-    foreach corner {slow fast} {
-        foreach delay {max min} {
-            report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end >> $file
-        }
-    }
-    report_tns -max -digits 3 >> $file
-    report_tns -min -digits 3 >> $file
-    set report [open $file a]
-    puts $report "slew violations        [sta::max_slew_violation_count]"
-    puts $report "capacitance violations [sta::max_capacitance_violation_count]"
-    close $report
-}
 
 # Extraction reorders the wires of the database, which detailed routing then
 # rejects (DRT-1010), so the routed layout is extracted in a session of its
 # own beforehand, and this one extracts only after its database is written.
 set timing_report $reports/5_4_eco_timing.rpt
 file delete -force $timing_report
-read_spef $results/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_route.spef
+}
 report_slack "flow constraints (func, scan controls free), before the ECO" $timing_report
 
 # -----------------------------------------------------------------------------
@@ -57,7 +33,6 @@ report_slack "flow constraints (func, scan controls free), before the ECO" $timi
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # Masters and net sizes before repair, to find what repair touched.
 set master_of {}

@@ -6,16 +6,7 @@
 # with DRT-1231; flow.mk then lists it in 5_4_eco_no_access.txt and runs
 # this script again, which routes that pin's net again as well.
 
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set constraints $::env(PROJECT_ROOT)/constraints
-
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $library
-    }
-}
+source $::env(FLOW_DIR)/eco_views.tcl
 read_db $results/5_4_eco_groute.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -78,23 +69,6 @@ write_db $results/5_4_eco.odb
 # -----------------------------------------------------------------------------
 # Slack after the ECO, with the extracted parasitics at each corner
 # -----------------------------------------------------------------------------
-
-proc report_slack {title file} {
-    set report [open $file a]
-    puts $report "\n# $title\n"
-    close $report
-    foreach corner {slow fast} {
-        foreach delay {max min} {
-            report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end >> $file
-        }
-    }
-    report_tns -max -digits 3 >> $file
-    report_tns -min -digits 3 >> $file
-    set report [open $file a]
-    puts $report "slew violations        [sta::max_slew_violation_count]"
-    puts $report "capacitance violations [sta::max_capacitance_violation_count]"
-    close $report
-}
 
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $::env(RCX_RULES)
