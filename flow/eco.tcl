@@ -14,6 +14,12 @@ set ::clock_tree_built 1
 read_sdc $constraints/flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Repair times the nets that it creates by wire-load estimates (EST-0027). Its
+# buffers of strength 1 and 2 gave 16 of the 43 pins over the capacitance
+# limit at sign-off, up to 694 fF with 12.8 ns of slew (run R18, base
+# revision), so the ECO leaves those sizes out.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
 # -----------------------------------------------------------------------------
 # Slack before the ECO
 # -----------------------------------------------------------------------------

@@ -43,3 +43,8 @@ R17,base,5_4_eco (3424 nets rerouted; 13 rounds),,,,,21831 / 7022 / 6019 / 2401 
 R17,deep,5_4_eco (3825 nets rerouted; 13 rounds),,,,,28652 / 10469 / 9070 / 5013 / 3677 / 3183 / 2832 / 2652 / 2477 / 2367 / 2155 / 1983 / 1884 router,
 R17,base,signoff (func ss; hold ff; routing; DRC),-10.267,-19.89,-0.008,,561 routing / 718 DRC,
 R17,deep,signoff (func ss; hold ff; routing; DRC),-17.234,-71.65,0.033,,1941 routing / 1938 DRC,
+R18,base,5_1_grt (RTL of run S3; flow.sdc; reset leaves of 200 um; main gate enable +2.24 ns),-3.678,-130.5,,1167,,
+R18,deep,5_1_grt,,,,7960,,
+R18,base,5_2_route 21 rounds,,,,,44408 / 30352 / 28054 / 8394 / 2546 / 1408 / 1099 / 819 / 698 / 561 / 375 / 241 / 187 / 186 / 183 / 182 / 161 / 199 / 172 / 172 / 169 router,
+R18,base,5_4_eco (3487 nets rerouted; 13 rounds),,,,,20660 / 5956 / 4957 / 1539 / 795 / 599 / 522 / 420 / 393 / 355 / 326 / 263 / 224 router,
+R18,base,signoff (func ss; hold tt; routing; DRC),-2.313,-86.43,-0.147,,193 routing / 60 DRC,

@@ -32,11 +32,17 @@ The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in `runs/`: the
 log_row quotient (`runs/rtl_log_row_quotient.rst`) and the registered busy
 level of the view clock enables (`runs/rtl_view_busy_register.rst`, run S3,
-from R17's setup miss). R17's layouts predate run S3. The next full pass,
-on the changed RTL, also takes the flow's constraints with the scan controls
-free (`constraints/flow.sdc`) and reset tree leaves bounded in span; at global
-routing these gave the main view's gate enable +2.24 ns at ss, against
--2.70 ns in run R14 (run R18, base revision).
+from R15's setup miss). R17's layouts predate run S3.
+
+Run R18 builds both revisions on the changed RTL, with the flow's constraints
+leaving the scan controls free (`constraints/flow.sdc`) and reset tree leaves
+bounded in span (`runs/full_pass_fourth.rst`). At global routing the main
+view's gate enable had +2.24 ns at ss, against -2.70 ns in run R14. The base
+revision went on through routing, the ECO and a full `signoff run`: setup at
+ss -2.313 ns, 193 routing violations, 60 DRC markers and 2 LVS shorts,
+against R17's -10.267 ns, 561, 718 and 9. R18's deep revision has not
+reached sign-off, so the table below and `signoff/pending` still give R17,
+the last pass with both revisions signed off.
 
 ## Targets and results
 
