@@ -87,6 +87,13 @@ plane_tvalid stay low during rst_core_n and the bank clear after it.
        run as new records with their own record-done events, none for the
        abandoned record, and give the model's planes
 
+Two assertions in the sequencer run in every bench run, and a failed one
+fails the run. A readout or clear must start with no record running and both
+views drained. Each view's registered busy level, which its clock gate's
+enable takes, may differ from the present level only in cycles in which the
+enable's other terms hold, so that the enable equals the one taken from the
+present level in every cycle.
+
 4. Formal proof
 ===============
 
