@@ -82,3 +82,13 @@ max    = 257
 [[goal]]
 figure = "bench_record_stall_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# bounding box of the L-shaped die at the specified 42% starting utilization,
+# from the synthesized cell area at RTL freeze; the same for both revisions
+[[goal]]
+figure = "die_area_um2"
+max    = 4710000
