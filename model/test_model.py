@@ -126,25 +126,52 @@ class TransformTest(unittest.TestCase):
                 self.assertAlmostEqual(model.bin_level(exponent, real, imaginary),
                                        160 * math.log10(power), delta=1.5)
 
-    def test_droop_table_ends(self):
-        self.assertEqual(model.DROOP_TABLE[0], 0)
-        self.assertEqual(model.DROOP_TABLE[128], 15)
-        self.assertEqual(model.droop_correction(128, 4), 60)
-        self.assertEqual(model.droop_correction(255, 4), model.droop_correction(1, 4))
+    def test_rate_classes(self):
+        classes = [model.rate_class(decimation) for decimation in (1, 2, 3, 4, 5, 7, 8, 1024)]
+        self.assertEqual(classes, [0, 1, 2, 3, 4, 4, 5, 5])
+        self.assertRaises(ValueError, model.rate_class, 1025)
+
+    def test_droop_tables(self):
+        for stages in (3, 4, 5):
+            self.assertEqual(model.DROOP_TABLE[stages][0], [0] * 129)
+            for table in model.DROOP_TABLE[stages]:
+                self.assertEqual(table[0], 0)
+                self.assertTrue(all(x <= y for x, y in zip(table, table[1:])))
+        self.assertEqual([table[128] for table in model.DROOP_TABLE[3]], [0, 33, 39, 41, 42, 43])
+        self.assertEqual(model.droop_correction(128, 1, 5), 0)
+        self.assertEqual(model.droop_correction(128, 1024), 43)
+        self.assertEqual(model.droop_correction(255, 6), model.droop_correction(1, 6))
+
+    def test_droop_residual_bound(self):
+        # The specification states 0.91 in 1/16 dB at N = 3, reached in the
+        # class of R 5 to 7 at a = 128.
+        worst = max(abs(model.droop_correction(a, decimation) - 3 * model.stage_droop(a, decimation))
+                    for a in range(129) for decimation in range(1, 1025))
+        self.assertLessEqual(worst, 0.91)
+        self.assertGreater(worst, 0.90)
 
     def test_rows(self):
-        self.assertEqual(model.level_row(None, 0, -32768, 0), 0)
-        self.assertEqual(model.level_row(100, 0, 101, 4), 0)
-        self.assertEqual(model.level_row(100, 0, 100, 0), 63)
-        self.assertEqual(model.level_row(100, 0, 0, 4), 25)
-        self.assertEqual(model.level_row(100, 0, 0, 1), 63)
+        self.assertEqual(model.level_row(None, 0, 1, -32768, 0), 0)
+        self.assertEqual(model.level_row(100, 0, 1, 101, 4), 0)
+        self.assertEqual(model.level_row(100, 0, 1, 100, 0), 63)
+        self.assertEqual(model.level_row(100, 0, 1, 0, 4), 25)
+        self.assertEqual(model.level_row(100, 0, 1, 0, 1), 63)
+        self.assertEqual(model.level_row(100, 128, 1, 0, 4), 25)
+        self.assertEqual(model.level_row(100, 128, 1024, 0, 4), 35)
 
     def test_tables_clear_of_rounding_ties(self):
         tables = (model.QUARTER_SINE_EXACT, model.COSINE_EXACT, model.SINE_EXACT,
-                  model.LOG_EXACT, model.DROOP_EXACT)
+                  model.LOG_EXACT, *model.DROOP_EXACT[model.CIC_STAGES])
         for table in tables:
             for value in table:
                 self.assertGreater(abs(value - math.floor(value) - 0.5), 1e-3)
+
+        # The droop tables of 4 and 5 stages come within 7e-5 of a tie, still
+        # far above the rounding error of double precision.
+        for stages in (4, 5):
+            for table in model.DROOP_EXACT[stages]:
+                for value in table:
+                    self.assertGreater(abs(value - math.floor(value) - 0.5), 1e-6)
 
 
 # -----------------------------------------------------------------------------

@@ -61,22 +61,37 @@ def round_half_up(value):
 
 DAMPING = 1 - 2 ** -10
 
-
-def sinc(x):
-    return 1.0 if x == 0 else math.sin(math.pi * x) / (math.pi * x)
-
-
 QUARTER_SINE_EXACT = [32767 * math.sin(math.pi / 2 * (a + 0.5) / 256) for a in range(256)]
 COSINE_EXACT = [32768 * DAMPING * math.cos(2 * math.pi * k / BINS) for k in range(BINS)]
 SINE_EXACT = [32768 * DAMPING * math.sin(2 * math.pi * k / BINS) for k in range(BINS)]
 LOG_EXACT = [64 * math.log2(1 + f / 64) for f in range(64)]
-DROOP_EXACT = [-320 * math.log10(sinc(a / 512)) for a in range(129)]
 
 QUARTER_SINE = [round_half_up(value) for value in QUARTER_SINE_EXACT]
 COSINE_COEFFICIENT = [round_half_up(value) for value in COSINE_EXACT]
 SINE_COEFFICIENT = [round_half_up(value) for value in SINE_EXACT]
 LOG_TABLE = [round_half_up(value) for value in LOG_EXACT]
-DROOP_TABLE = [round_half_up(value) for value in DROOP_EXACT]
+
+# CIC rate classes as (lowest R, highest R)
+RATE_CLASSES = [(1, 1), (2, 2), (3, 3), (4, 4), (5, 7), (8, 1024)]
+
+
+def stage_droop(a, decimation):
+    """Droop of one CIC stage at bin distance a, in 1/16 dB."""
+    if a == 0:
+        return 0.0
+    response = (math.sin(math.pi * a / 512)
+                / (decimation * math.sin(math.pi * a / (512 * decimation))))
+    return -320 * math.log10(response)
+
+
+def class_droop_exact(stages, lowest, highest):
+    return [stages * (stage_droop(a, lowest) + stage_droop(a, highest)) / 2 for a in range(129)]
+
+
+DROOP_EXACT = {stages: [class_droop_exact(stages, *rates) for rates in RATE_CLASSES]
+               for stages in (3, 4, 5)}
+DROOP_TABLE = {stages: [[round_half_up(value) for value in exact] for exact in tables]
+               for stages, tables in DROOP_EXACT.items()}
 
 
 # -----------------------------------------------------------------------------
@@ -282,15 +297,22 @@ def bin_level(exponent, real, imaginary):
     return (LEVEL_SCALE * log2_level) >> 10
 
 
-def droop_correction(k, stages=CIC_STAGES):
+def rate_class(decimation):
+    for number, (lowest, highest) in enumerate(RATE_CLASSES):
+        if lowest <= decimation <= highest:
+            return number
+    raise ValueError(f"decimation {decimation} outside 1 to 1,024")
+
+
+def droop_correction(k, decimation, stages=CIC_STAGES):
     frequency_index = k if k < BINS // 2 else k - BINS
-    return stages * DROOP_TABLE[abs(frequency_index)]
+    return DROOP_TABLE[stages][rate_class(decimation)][abs(frequency_index)]
 
 
-def level_row(level, k, reference, step, stages=CIC_STAGES):
+def level_row(level, k, decimation, reference, step, stages=CIC_STAGES):
     if level is None:
         return 0
-    distance = level + droop_correction(k, stages) - reference
+    distance = level + droop_correction(k, decimation, stages) - reference
     if distance < 0:
         return 0
     if distance >= ROWS * step:
@@ -341,7 +363,7 @@ def run_view(plane, mixed, decimation, level_register, stages=CIC_STAGES):
     step = step_of(level_register)
     for spectrum in view_spectra(mixed, decimation, stages):
         for k, state in enumerate(spectrum):
-            row = level_row(bin_level(*state), k, reference, step, stages)
+            row = level_row(bin_level(*state), k, decimation, reference, step, stages)
             add_hit(plane, row, column_of(k))
 
 

@@ -12,6 +12,7 @@ module log_row #(
     input  logic [3:0]  bin_exponent,
     input  logic [13:0] bin_real,
     input  logic [13:0] bin_imag,
+    input  logic [9:0]  decimation_minus_one,
     input  logic [15:0] level_reference,
     input  logic [7:0]  level_step,
     output logic        hit_valid,
@@ -96,15 +97,18 @@ module log_row #(
     // Settings copies
     // -------------------------------------------------------------------------
 
-    // The settings are static during a record. Local copies keep the long
-    // route from the register file out of the arithmetic paths, and
+    // The settings are static from a record's fetch until its drain has
+    // ended, so every bin of a record meets the same values. Local copies keep
+    // the long route from the register file out of the arithmetic paths, and
     // top_offset settles one cycle after the others.
+    logic [9:0]  decimation;
     logic [7:0]  step;
     logic [9:0]  step_triple;
     logic [17:0] base_offset;
     logic [17:0] top_offset;
 
     always_ff @(posedge clk) begin
+        decimation  <= decimation_minus_one;
         step        <= level_step;
         step_triple <= {2'd0, level_step} + {1'b0, level_step, 1'b0};
         base_offset <= 18'd0 - {{2{level_reference[15]}}, level_reference};
@@ -220,27 +224,30 @@ module log_row #(
     end
 
     // -------------------------------------------------------------------------
-    // Stage 6: log2 in 1/64 units and the droop
+    // Stage 6: log2 in 1/64 units and the droop of bin and rate
     // -------------------------------------------------------------------------
 
     logic [5:0]  logarithm;
-    logic [3:0]  droop;
+    logic [6:0]  droop;
     logic [11:0] log_power;
     logic [6:0]  droop_total;
     logic        zero;
     logic [6:0]  column [6:LATENCY];
 
-    log_tables tables (
-        .fraction  (fraction),
-        .bin_index (index[5]),
-        .logarithm (logarithm),
-        .droop     (droop)
+    log_tables #(
+        .CIC_STAGES (CIC_STAGES)
+    ) tables (
+        .fraction             (fraction),
+        .bin_index            (index[5]),
+        .decimation_minus_one (decimation),
+        .logarithm            (logarithm),
+        .droop                (droop)
     );
 
     // L2 = 64 (q + 2e) + LOGT[f], the table value never reaches 64
     always_ff @(posedge clk) begin
         log_power   <= {6'(position) + {1'b0, exponent[5], 1'b0}, logarithm};
-        droop_total <= 7'(CIC_STAGES * droop);
+        droop_total <= droop;
         zero        <= power_zero;
         column[6]   <= {~index[5][7], index[5][6:1]};
         for (int s = 7; s <= LATENCY; s++) begin

@@ -203,19 +203,20 @@ module view #(
     log_row #(
         .CIC_STAGES (CIC_STAGES)
     ) level (
-        .clk             (clk),
-        .reset_n         (reset_n),
-        .bin_valid       (bin_valid),
-        .bin_index       (bin_index),
-        .bin_exponent    (bin_exponent),
-        .bin_real        (bin_real),
-        .bin_imag        (bin_imag),
-        .level_reference (level_reference),
-        .level_step      (level_step),
-        .hit_valid       (hit_valid),
-        .hit_row         (hit_row),
-        .hit_column      (hit_column),
-        .busy            (level_busy)
+        .clk                  (clk),
+        .reset_n              (reset_n),
+        .bin_valid            (bin_valid),
+        .bin_index            (bin_index),
+        .bin_exponent         (bin_exponent),
+        .bin_real             (bin_real),
+        .bin_imag             (bin_imag),
+        .decimation_minus_one (decimation_minus_one),
+        .level_reference      (level_reference),
+        .level_step           (level_step),
+        .hit_valid            (hit_valid),
+        .hit_row              (hit_row),
+        .hit_column           (hit_column),
+        .busy                 (level_busy)
     );
 
     // -------------------------------------------------------------------------

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# gen_log_tables.py : writes rtl/log_tables.sv (LOGT and DT)
+# gen_log_tables.py : writes rtl/log_tables.sv (LOGT and droop tables)
 # -----------------------------------------------------------------------------
 
 import math
 import pathlib
 import sys
+
+STAGE_COUNTS = (3, 4, 5)
+
+# CIC rate classes as (lowest R, highest R), R = 1 first
+RATE_CLASSES = ((1, 1), (2, 2), (3, 3), (4, 4), (5, 7), (8, 1024))
 
 
 def rounded(value, what):
@@ -16,34 +21,92 @@ def rounded(value, what):
     return round(value)
 
 
-def sinc(x):
-    if x == 0:
-        return 1.0
-    return math.sin(math.pi * x) / (math.pi * x)
-
-
 def logarithm_table():
     return [rounded(64 * math.log2(1 + f / 64), f"LOGT[{f}]") for f in range(64)]
 
 
-def droop_table():
-    return [rounded(-320 * math.log10(sinc(a / 512)), f"DT[{a}]") for a in range(129)]
+def stage_droop(a, rate):
+    if a == 0 or rate == 1:
+        return 0.0
+    response = math.sin(math.pi * a / 512) / (rate * math.sin(math.pi * a / (512 * rate)))
+    return -320 * math.log10(response)
 
 
-def module_text(logarithm, droop):
+# The droop grows with R, so the mean of a class's end values lies halfway
+# between its smallest and largest droop at every bin.
+def droop_table(stages, lowest, highest):
+    values = []
+    for a in range(129):
+        exact = stages * (stage_droop(a, lowest) + stage_droop(a, highest)) / 2
+        values.append(rounded(exact, f"DC[{stages}][R {lowest} to {highest}][{a}]"))
+    return values
+
+
+def class_text():
+    lines = [
+        "    // CIC rate class",
+        "    always_comb begin",
+    ]
+    for number in range(len(RATE_CLASSES) - 1, 0, -1):
+        lowest = RATE_CLASSES[number][0]
+        keyword = "if" if number == len(RATE_CLASSES) - 1 else "end else if"
+        lines += [
+            f"        {keyword} (decimation_minus_one >= 10'd{lowest - 1}) begin",
+            f"            rate_class = 3'd{number};",
+        ]
+    lines += [
+        "        end else begin",
+        "            rate_class = 3'd0;",
+        "        end",
+        "    end",
+    ]
+    return lines
+
+
+def droop_text(stages):
+    keyword = "if" if stages == STAGE_COUNTS[0] else "end else if"
+    if stages == STAGE_COUNTS[-1]:
+        keyword = "end else"
+        condition = ""
+    else:
+        condition = f" (CIC_STAGES == {stages})"
+    lines = [
+        f"    {keyword}{condition} begin : stages{stages}",
+        "        always_comb begin",
+        "            case ({rate_class, distance})",
+    ]
+    for number, (lowest, highest) in enumerate(RATE_CLASSES):
+        if lowest == 1:
+            continue
+        for a, value in enumerate(droop_table(stages, lowest, highest)):
+            item = f"{{3'd{number}, 8'd{a}}}"
+            lines.append(f"                {item:<14} : droop = 7'd{value};")
+    lines += [
+        "                default        : droop = 7'd0;",
+        "            endcase",
+        "        end",
+    ]
+    return lines
+
+
+def module_text(logarithm):
     lines = [
         "// -----------------------------------------------------------------------------",
-        "// log_tables.sv : LOGT and DT ROMs, written by gen_log_tables.py",
+        "// log_tables.sv : LOGT and droop ROMs, written by gen_log_tables.py",
         "// -----------------------------------------------------------------------------",
         "",
-        "module log_tables (",
+        "module log_tables #(",
+        "    parameter int CIC_STAGES = 3",
+        ") (",
         "    input  logic [5:0] fraction,",
         "    input  logic [7:0] bin_index,",
+        "    input  logic [9:0] decimation_minus_one,",
         "    output logic [5:0] logarithm,",
-        "    output logic [3:0] droop",
+        "    output logic [6:0] droop",
         ");",
         "",
         "    logic [7:0] distance;",
+        "    logic [2:0] rate_class;",
         "",
         "    // Fractional logarithm",
         "    always_comb begin",
@@ -55,17 +118,18 @@ def module_text(logarithm, droop):
         "        endcase",
         "    end",
         "",
-        "    // Droop of one CIC stage",
+        "    // Distance a = |b| from the band center",
         "    assign distance = bin_index[7] ? 8'd0 - bin_index : bin_index;",
         "",
-        "    always_comb begin",
-        "        case (distance)",
     ]
-    for a, value in enumerate(droop):
-        lines.append(f"            8'd{a:<3} : droop = 4'd{value};")
+    lines += class_text()
     lines += [
-        "            default : droop = 4'd0;",
-        "        endcase",
+        "",
+        "    // Droop of all stages, rounded once. R = 1 has none.",
+    ]
+    for stages in STAGE_COUNTS:
+        lines += droop_text(stages)
+    lines += [
         "    end",
         "",
         "endmodule",
@@ -75,12 +139,12 @@ def module_text(logarithm, droop):
 
 def main():
     logarithm = logarithm_table()
-    droop = droop_table()
-    if max(logarithm) > 63 or max(droop) > 15:
+    largest = max(max(droop_table(stages, *rates)) for stages in STAGE_COUNTS for rates in RATE_CLASSES)
+    if max(logarithm) > 63 or largest > 127:
         sys.exit("table value out of range")
     root = pathlib.Path(__file__).resolve().parent.parent
     target = root / "rtl" / "log_tables.sv"
-    target.write_text(module_text(logarithm, droop))
+    target.write_text(module_text(logarithm))
     print(f"wrote {target}")
 
 
