@@ -42,9 +42,9 @@ def droop_table(stages, lowest, highest):
     return values
 
 
-def class_text():
+def selection_text():
     lines = [
-        "    // CIC rate class",
+        "    // Table of the view's rate class",
         "    always_comb begin",
     ]
     for number in range(len(RATE_CLASSES) - 1, 0, -1):
@@ -52,11 +52,11 @@ def class_text():
         keyword = "if" if number == len(RATE_CLASSES) - 1 else "end else if"
         lines += [
             f"        {keyword} (decimation_minus_one >= 10'd{lowest - 1}) begin",
-            f"            rate_class = 3'd{number};",
+            f"            droop = class_droop[{number}];",
         ]
     lines += [
         "        end else begin",
-        "            rate_class = 3'd0;",
+        "            droop = 7'd0;",
         "        end",
         "    end",
     ]
@@ -64,28 +64,29 @@ def class_text():
 
 
 def droop_text(stages):
-    keyword = "if" if stages == STAGE_COUNTS[0] else "end else if"
-    if stages == STAGE_COUNTS[-1]:
-        keyword = "end else"
-        condition = ""
+    if stages == STAGE_COUNTS[0]:
+        opening = f"    if (CIC_STAGES == {stages}) begin : stages{stages}"
+    elif stages == STAGE_COUNTS[-1]:
+        opening = f"    end else begin : stages{stages}"
     else:
-        condition = f" (CIC_STAGES == {stages})"
-    lines = [
-        f"    {keyword}{condition} begin : stages{stages}",
-        "        always_comb begin",
-        "            case ({rate_class, distance})",
-    ]
+        opening = f"    end else if (CIC_STAGES == {stages}) begin : stages{stages}"
+    lines = [opening]
     for number, (lowest, highest) in enumerate(RATE_CLASSES):
         if lowest == 1:
             continue
+        if number > 1:
+            lines.append("")
+        lines += [
+            "        always_comb begin",
+            "            case (distance)",
+        ]
         for a, value in enumerate(droop_table(stages, lowest, highest)):
-            item = f"{{3'd{number}, 8'd{a}}}"
-            lines.append(f"                {item:<14} : droop = 7'd{value};")
-    lines += [
-        "                default        : droop = 7'd0;",
-        "            endcase",
-        "        end",
-    ]
+            lines.append(f"                8'd{a:<4} : class_droop[{number}] = 7'd{value};")
+        lines += [
+            f"                default : class_droop[{number}] = 7'd0;",
+            "            endcase",
+            "        end",
+        ]
     return lines
 
 
@@ -106,7 +107,7 @@ def module_text(logarithm):
         ");",
         "",
         "    logic [7:0] distance;",
-        "    logic [2:0] rate_class;",
+        f"    logic [6:0] class_droop [1:{len(RATE_CLASSES) - 1}];",
         "",
         "    // Fractional logarithm",
         "    always_comb begin",
@@ -122,15 +123,19 @@ def module_text(logarithm):
         "    assign distance = bin_index[7] ? 8'd0 - bin_index : bin_index;",
         "",
     ]
-    lines += class_text()
     lines += [
-        "",
-        "    // Droop of all stages, rounded once. R = 1 has none.",
+        "    // Droop of all stages in each rate class, rounded once. Each class has",
+        "    // a ROM of its own, since one ROM over class and distance would exceed",
+        "    // the flow's limit on inferred memory bits.",
     ]
     for stages in STAGE_COUNTS:
         lines += droop_text(stages)
     lines += [
         "    end",
+        "",
+    ]
+    lines += selection_text()
+    lines += [
         "",
         "endmodule",
     ]
