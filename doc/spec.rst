@@ -207,21 +207,77 @@ in from the right where q < 6), the base-2 logarithm in units of 1/64 is
 
 and the level in units of 1/16 dB is ``level = (771 * L2) >> 10``.
 
-The droop of the CIC filter is corrected per bin. Bin k has the signed frequency
-index b = k for k < 128 and b = k - 256 otherwise, and ``a = |b|``. The
-correction is ``N * DT[a]``, with
+The droop of the CIC filter is corrected per bin and per decimation. Bin k has
+the signed frequency index b = k for k < 128 and b = k - 256 otherwise, and
+``a = |b|``. The bin lies at a / (512 R) of the CIC's input rate, where one
+stage lowers the level by
 
-``DT[a] = round(-320 log10(sinc(a / 512)))``, for a = 0 to 128,
+``D(a, R) = -320 log10(sin(pi a / 512) / (R sin(pi a / (512 R))))``, with D(0, R) = 0,
 
-where sinc(x) = sin(pi x) / (pi x). DT is the droop of one stage at large R in
-1/16 dB, from 0 at a = 0 to 15 at a = 128. At small R the real droop is lower,
-and at R = 1 there is none, so the correction then raises the band edges by up
-to N * 0.94 dB.
+in 1/16 dB. D is zero at R = 1 and grows with a and with R, up to 14.59 at
+a = 128 and R = 1,024. The decimations fall into six rate classes. For every
+class c except the first, whose correction is zero, a table holds
+
+``DC_c[a] = round(N (D(a, R_lo) + D(a, R_hi)) / 2)``, for a = 0 to 128,
+
+where R_lo and R_hi are the lowest and highest R of the class. The droop of all
+N stages is rounded once. Because D grows with R, each table value lies halfway
+between the least and the greatest droop of its class at that bin. R is the
+view's decimation in effect for the record (MAIN_DECIMATION or ZOOM_DECIMATION
+plus one), which stays fixed from the settings fetch until the record has
+drained. The classes are listed in the following table, with the value at
+a = 128 and the largest error ``|DC_c[a] - N D(a, R)|`` over the class, both at
+N = 3.
+
+.. list-table:: Droop rate classes
+   :header-rows: 1
+
+   * - Class
+     - R
+     - Register value (R - 1)
+     - DC_c[128]
+     - Largest error, 1/16 dB
+   * - 0
+     - 1
+     - 0
+     - 0 (no table)
+     - 0
+   * - 1
+     - 2
+     - 1
+     - 33
+     - 0.497
+   * - 2
+     - 3
+     - 2
+     - 39
+     - 0.495
+   * - 3
+     - 4
+     - 3
+     - 41
+     - 0.485
+   * - 4
+     - 5 to 7
+     - 4 to 6
+     - 42
+     - 0.906
+   * - 5
+     - 8 to 1,024
+     - 7 to 1,023
+     - 43
+     - 0.781
+
+Over every a from 0 to 128 and every R from 1 to 1,024, the applied correction
+differs from the droop of N stages by at most 0.906/16 dB (0.057 dB) at N = 3,
+at a = 128 and R = 7. The bound is 1.001/16 dB (0.063 dB) at N = 4 and
+1.126/16 dB (0.070 dB) at N = 5. In the classes of a single R the error is the
+rounding alone.
 
 With the view's reference level REF (signed, 1/16 dB) and row step STEP (0 to
-255, 1/16 dB), ``d = level + N * DT[a] - REF``. The row is 0 if d < 0, 63 if
-d >= 64 * STEP, and ``floor(d / STEP)`` otherwise. A STEP of zero therefore puts
-every hit at or above the reference in row 63.
+255, 1/16 dB), ``d = level + DC_c[a] - REF``, with c the class of the view's R.
+The row is 0 if d < 0, 63 if d >= 64 * STEP, and ``floor(d / STEP)`` otherwise.
+A STEP of zero therefore puts every hit at or above the reference in row 63.
 
 2.8 Histogram
 -------------
@@ -374,7 +430,7 @@ figures are those of the first synthesis.
      - Damped sliding DFT, 256 bins, one bin a cycle
    * - log_row
      - 1 per view
-     - Power, logarithm, droop correction, row 0 to 63
+     - Power, logarithm, droop correction by bin and R, row 0 to 63
    * - hist_bank
      - 4 per view
      - Counter read-modify-write with bypass, readout and clear ports
