@@ -9,9 +9,10 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who had no part in it, each working concrete cases through
-it. A second reading of the plan and the requirements added cases S1 to S5. The
-findings, their fixes and the test or run that covers each are listed in the
-following table. Run names are those of the testbench (``+test=NAME``), the
+it. A second reading of the plan and the requirements added cases S1 to S5,
+and a reading of the specification's droop correction after the RTL freeze
+added S6. The findings, their fixes and the test or run that covers each are
+listed in the following table. Run names are those of the testbench (``+test=NAME``), the
 formal proof and the flow.
 
 .. list-table:: Review findings
@@ -139,3 +140,16 @@ formal proof and the flow.
        zoom readout, main clear, zoom clear), and no effect from repeating a
        pending command
      - commands (four commands pending with repeats, run in order, each done once)
+   * - S6
+     - The droop correction N x DT[a] was the droop of one stage at large R
+       for every R. The CIC has no droop at R = 1, so with N = 3 a bin at the
+       band edge (a = 128) of a view at R = 1 read 45/16 dB (2.81 dB) high,
+       about three rows at 1 dB a row, in the setting where the main view
+       shows the whole input band
+     - Medium
+     - One table for each rate class (R 2, 3, 4, 5 to 7, 8 to 1,024) of the
+       droop of all stages, rounded once, and none at R = 1. The error is at
+       most 0.906/16 dB at N = 3 for every bin and R
+     - Model tests of the classes, tables and bound; cases compared with the
+       model at R 1, 2, 3, 8, 15, 16, 40, 48, 129 and 512; run S4. No case
+       compares R 4 or 5 to 7
