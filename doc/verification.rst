@@ -24,7 +24,8 @@ proved with SymbiYosys for every hit sequence in the transform's column order.
 The model's own tests (``python3 -m unittest discover -s model``) check the
 tables, the mixer symmetry, the CIC identity at R = 1 and its gain, the
 halfband coefficients and DC gain, the normalization and clamp of the bin word,
-the level and droop tables, the row rule including STEP = 0, the column of a
+the level table, the droop rate classes and tables, the bound on the droop
+error over every bin and R, the row rule including STEP = 0, the column of a
 tone, saturation at 255, the independence of records and the readout order.
 Each test was seen to fail on a deliberately wrong model.
 
@@ -146,6 +147,11 @@ The following points are not covered, or only partly.
   rec_tready, which shows throughput only, so a design that delayed each
   acceptance by a fixed number of cycles would still give 257.
 - The readout and clear paths of the bank are not in the formal proof.
+- No case runs a view at R 4 or at R 5 to 7, so the droop tables of those two
+  rate classes are compared with the model nowhere at the ports. The
+  settings_sweep run reaches such rates only at random and compares the two
+  views with each other, which share the tables. With the class decode changed
+  to give R 5 to 7 the table of R 8 and above, every bench run still passed.
 - Two mutants of the sign-off's draw survive, with 28 of 30 caught and 20 of
   20 in the control logic. One makes the register domain's reset release
   bypass its synchronizer, which changes only the cycle in which the first

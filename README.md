@@ -30,9 +30,12 @@ routed globally (runs G1 and R1 to R5), so the base revision starts at
 
 The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in `runs/`: the
-log_row quotient (`runs/rtl_log_row_quotient.rst`) and the registered busy
+log_row quotient (`runs/rtl_log_row_quotient.rst`), the registered busy
 level of the view clock enables (`runs/rtl_view_busy_register.rst`, run S3,
-from R15's setup miss). R17's layouts predate run S3.
+from R15's setup miss), and the droop correction by bin and CIC rate class
+(`runs/rtl_droop_rate.rst`, run S4, from design review case S6, which found
+the band edges 2.81 dB high at R = 1). R17's layouts predate run S3, and no
+layout yet contains run S4.
 
 Run R18 builds both revisions on the changed RTL, with the flow's constraints
 leaving the scan controls free (`constraints/flow.sdc`) and reset tree leaves
@@ -63,7 +66,7 @@ Each figure names the run that made it (records in `runs/`).
 | Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains, 7,812 flops, shift their full length in both final netlists | R17, make scan-flush |
 | No unknown control output after reset | | passes on the RTL and both final netlists | R17, make xcheck |
 | Line and branch coverage | 90% | 99.5% and 98.7% | R17, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (R17); 28 of 30, 20 of 20 on the RTL of run S3 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (R17); 28 of 30, 20 of 20 on the RTL of runs S3 and S4 | signoff mutants |
 | Gate-level bench, synthesized and final netlists | pass | pass | R17, signoff gatesim |
 | Equivalence of the final netlist | proved | proved for both revisions | R17, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
