@@ -287,6 +287,29 @@ def random_case():
     return records
 
 
+def edge_bins_case():
+    # Tones at the band edges, where the droop correction is largest, and one
+    # mid-band bin, in both views from R 1 to 1,024.
+    generator = random.Random(707)
+    center = 300 << 22
+    bins = (120, 124, 127, 128, -120, -124, -127, 64)
+    references = {1: 760, 2: 640, 3: 520, 4: 640, 8: 640, 1024: 520}
+
+    records = []
+    for decimation, reference in references.items():
+        # R 1024 needs 14 spectra to fill its halfband and show the tones
+        spectra = 14 if decimation == 1024 else 24
+        count = 2 * decimation * spectra
+        offsets = [frequency_word(b / (512 * decimation)) for b in bins]
+        tones = [tone(count, (frequency_word(0.25) + offset) & 0xFFFF_FFFF, 100) for offset in offsets]
+        tones += [tone(count, (center + offset) & 0xFFFF_FFFF, 100) for offset in offsets]
+        values = mix(*tones, noise(generator, count, 40))
+        records.append(make_record(generator, values, main_r=decimation, zoom_r=decimation,
+                                   frequency=center, main_level=(reference, 16),
+                                   zoom_level=(reference, 16)))
+    return records
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "one_row": one_row_case,
@@ -294,6 +317,7 @@ CASE_BUILDERS = {
     "zoom_off": zoom_off_case,
     "mid_record": mid_record_case,
     "random": random_case,
+    "edge_bins": edge_bins_case,
 }
 
 
