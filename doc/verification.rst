@@ -28,6 +28,69 @@ the level and droop tables, the row rule including STEP = 0, the column of a
 tone, saturation at 255, the independence of records and the readout order.
 Each test was seen to fail on a deliberately wrong model.
 
+The droop test (model/test_droop_levels.py) holds the row of a tone in its own
+bin to a level computed in floating point from the specification, with none of
+the model's tables. The tone is followed as complex exponentials, its image
+included, through the mixer, the CIC (its response and its gain R^N / 2^s), the
+halfband (its 19 coefficients) and the damped sliding DFT (the damping, the
+comb factor and the rounded C_k and D_k). The level is 771/1024 x 64 log2 of
+the bin's power, and the exact droop N D(a, R) is added to it, with
+``D(a, R) = -320 log10(sin(pi a / 512) / (R sin(pi a / (512 R))))`` and none
+at R = 1. Each record runs twice, the second time with one spectrum more, and
+only the rows of that spectrum (268, after the CIC and halfband have filled)
+are compared. Bins 120, 124, 127, 128, -120, -124, -127, 64 and -64 are
+checked in both views, the zoom view centered at 300 x 2^22, at R = 1, 2, 3,
+4, 8 and 1,024 with STEP = 16. The model may lie from -4.14 to +2.12 units of
+1/16 dB from the computed level. This is the correction's stated residual of
+one unit, -2.39 to +0.37 units from the truncated six-bit fraction, the rounded
+logarithm table and the final shift, and 0.75 units for the rounding of the
+mixer, CIC, halfband and bin update. Each record runs at two references 9
+units apart, with tone amplitudes that put first the lower and then the upper
+end of that window 0.37 units inside a row, so a level that leaves the window
+by more than that changes the row.
+
+The test was run with ``make model-test`` on the model that adds N DT[a] at
+every R. The following table gives the model's level and correction less the
+computed level at spectrum 268 of the same records.
+
+.. list-table:: Droop test on the model with the large-R correction at every R
+   :header-rows: 1
+
+   * - R
+     - Edge bins (1/16 dB)
+     - Bins 64 and -64 (1/16 dB)
+     - Result
+   * - 1
+     - +37.5 to +44.5
+     - +10.5 to +11.5
+     - fails
+   * - 2
+     - +8.5 to +11.5
+     - +2.5 to +3.5
+     - fails
+   * - 3
+     - +2.5 to +5.5
+     - +0.5 to +1.5
+     - fails
+   * - 4
+     - +0.5 to +3.5
+     - +0.5
+     - fails
+   * - 8
+     - -1.5 to +1.5
+     - -0.5 to +0.5
+     - passes
+   * - 1,024
+     - -2.5 to +0.5
+     - +0.5
+     - passes
+
+The case generator also writes the case edge_bins, with the same edge bins and
+bin 64 in both views at R = 1, 2, 3, 4 and 8 (24 spectra) and 1,024 (14
+spectra), for the testbench to compare the RTL's correction with the model's.
+tests/cases does not hold it yet and no bench run reads it, so ``make
+cases-check`` fails until the cases are regenerated.
+
 3. Testbench runs
 =================
 
@@ -146,6 +209,10 @@ The following points are not covered, or only partly.
   rec_tready, which shows throughput only, so a design that delayed each
   acceptance by a fixed number of cycles would still give 257.
 - The readout and clear paths of the bank are not in the formal proof.
+- The droop test runs at the model's stage count (N = 3) and at R = 1, 2, 3,
+  4, 8 and 1,024 only, and compares one spectrum per record. A tone's bin is
+  checked only where the other bin of its column lies at least two rows lower,
+  and bins 128 and -127, which share column 0, are accepted in either order.
 - Two mutants of the sign-off's draw survive, with 28 of 30 caught and 20 of
   20 in the control logic. One makes the register domain's reset release
   bypass its synchronizer, which changes only the cycle in which the first
