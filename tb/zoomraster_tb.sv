@@ -93,13 +93,14 @@ module zoomraster_tb;
     localparam int FAULT_IRQ_STRAY      = 7;
     localparam int FAULT_MONITOR_ERROR  = 8;
 
-    localparam int CASE_COUNT        = 6;
+    localparam int CASE_COUNT        = 7;
     localparam int CASE_WORKLOAD     = 0;
     localparam int CASE_ONE_ROW      = 1;
     localparam int CASE_UNEQUAL_R    = 2;
     localparam int CASE_ZOOM_OFF     = 3;
     localparam int CASE_MID_RECORD   = 4;
     localparam int CASE_RANDOM       = 5;
+    localparam int CASE_EDGE_BINS    = 6;
 
     // -------------------------------------------------------------------------
     // Design under test
@@ -299,7 +300,7 @@ module zoomraster_tb;
     // Record and case store
     // -------------------------------------------------------------------------
 
-    string      case_name [CASE_COUNT] = '{"workload", "one_row", "unequal_r", "zoom_off", "mid_record", "random"};
+    string      case_name [CASE_COUNT] = '{"workload", "one_row", "unequal_r", "zoom_off", "mid_record", "random", "edge_bins"};
     int         case_first_record [CASE_COUNT];
     int         case_record_count [CASE_COUNT];
     bit [31:0]  record_settings [$];
@@ -1573,6 +1574,10 @@ module zoomraster_tb;
         finish_case(CASE_ONE_ROW, first_job, record_events);
         readout(2'b11, "one_row");
         compare_case(CASE_ONE_ROW, "one_row");
+
+        // edge_bins, band-edge tones at R 1 to 1,024
+        set_phase("edge_bins, band-edge tones at R 1 to 1,024");
+        run_case(CASE_EDGE_BINS, "edge_bins");
     endtask
 
     // =========================================================================
@@ -2601,7 +2606,7 @@ module zoomraster_tb;
         traffic_running = 1'b1;
         for (int c = CASE_UNEQUAL_R; c < CASE_COUNT; c++)
             for (int k = 0; k < case_record_count[c]; k++)
-                if (c != CASE_ZOOM_OFF)
+                if (c != CASE_ZOOM_OFF && c != CASE_EDGE_BINS)
                     source_records.push_back(case_first_record[c] + k);
         while (!traffic_stop) begin
             case (random_below(STREAM_TEST, 6))
