@@ -151,5 +151,6 @@ formal proof and the flow.
        droop of all stages, rounded once, and none at R = 1. The error is at
        most 0.906/16 dB at N = 3 for every bin and R
      - Model tests of the classes, tables and bound; cases compared with the
-       model at R 1, 2, 3, 8, 15, 16, 40, 48, 129 and 512; run S4. No case
-       compares R 4 or 5 to 7
+       model at R 1, 2, 3, 8, 15, 16, 40, 48, 129 and 512; edge_bins (band-edge
+       tones at R 1, 2, 3, 4, 8 and 1,024 against the chain's gain computed in
+       floating point); run S4. No case compares R 5 to 7
