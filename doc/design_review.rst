@@ -11,7 +11,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who had no part in it, each working concrete cases through
 it. A second reading of the plan and the requirements added cases S1 to S5,
 and a reading of the specification's droop correction after the RTL freeze
-added S6. The findings, their fixes and the test or run that covers each are
+added S6. Before the first run of the banded floorplans for the 42% outline,
+their floorplan section was read from the requirements and that section
+alone, which added S7 to S12. The findings, their fixes and the test or run that covers each are
 listed in the following table. Run names are those of the testbench (``+test=NAME``), the
 formal proof and the flow.
 
@@ -154,3 +156,49 @@ formal proof and the flow.
        model at R 1, 2, 3, 8, 15, 16, 40, 48, 129 and 512; edge_bins (band-edge
        tones at R 1, 2, 3, 4, 8 and 1,024 against the chain's gain computed in
        floating point); run S4. No case compares R 5 to 7
+   * - S7
+     - The column channels at row r2 carry every net between the bands. In
+       floorplan A about 380 nets cross row r2 against about 383 tracks of
+       met2 and met4 in 160 um of channels, before side pins, straps and the
+       nets of the readout
+     - High
+     - The channels are sized from a count of the crossing nets by query
+       (505 in A, 342 in B, 287 in C). Floorplan C, one view in each band,
+       crosses least. The bank write data is already one byte replicated to
+       the four lanes, so a bank's write bus is 24 wires
+     - Runs P6 to P8 (global route overflow 360,653 for A, 330,722 for B and
+       62,815 for C at 42%), P9 and P10
+   * - S8
+     - In the deep revision the strip comes out of band 2 alone, which rises
+       from 55% to 68% density
+     - High
+     - The east half of row r2 is lowered by the band 1 share of the strip,
+       in steps of the 6.9 um macro grid, so both bands give up area
+     - Floorplan check of the deep revision (macro slots, band densities)
+   * - S9
+     - A bank's logic tile can lie up to 1,000 um from its macro's read
+       pins, which the update loop cannot afford after the falling edge
+     - Medium
+     - In floorplan C each zoom bank is a unit of its own, tiled beside its
+       macro, and the main banks sit at the middle of their cluster
+     - Setup at the tree stage and at global routing in run P10
+   * - S10
+     - Band heights are not whole rows, and the macro edges need a row of
+       halo for the met4 pin vias
+     - Low
+     - None. Rows are cut at the band edges, and the channels at 20% keep the
+       macro edges free
+     - Floorplan check (rows and macros)
+   * - S11
+     - The strip of 24 rows is 4.06% of the block height, not 4%
+     - Low
+     - None. The notch edge lies on the row grid, so the strip is the 4% of
+       the height rounded up to whole rows
+     - Floorplan check (notch depth of each revision)
+   * - S12
+     - Two bits of the read address (addr1[3:2]) have no place among the
+       macro's side pins
+     - Low
+     - None. The LEF places them on the macro's bottom edge on met4, next to
+       addr0[1:0]; the floorplan section left them out of its list
+     - Macro pins by query (wiring budget count)

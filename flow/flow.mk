@@ -16,6 +16,8 @@ FLOW_CPUS_base ?= 0-6
 FLOW_CPUS_deep ?= 7-13
 FLOW_CPUS      ?= $(FLOW_CPUS_$(REVISION))
 
+FLOORPLAN ?= spine
+
 NOTCH_DEEPENING_base = 0
 NOTCH_DEEPENING_deep = 0.04
 
@@ -29,7 +31,7 @@ NETLIST       = $(SYNTH_RESULTS)/1_2_yosys.v
 ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) \
        NUM_CORES=$(NUM_CORES)
-ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENING_$(REVISION)) \
+ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENING_$(REVISION)) FLOORPLAN=$(FLOORPLAN) \
        SYNTH_NETLIST_FILES=$(NETLIST)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route \
@@ -66,9 +68,10 @@ flow-synth: $(SRAM_VIEWS)
 # Each stage is a file that depends on the one before and on its own hooks,
 # so a run restarts from the stage that changed. The ORFS targets would start
 # over from the netlist copy every time.
-FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,config.mk outline.tcl pins.tcl scan_replace.tcl macros.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,config.mk floorplans.tcl outline.tcl pins.tcl scan_replace.tcl macros.tcl \
                   keepouts.tcl pdn.tcl grid_pins.tcl grid_check.tcl)
-PLACE_HOOKS     = $(FLOW_DIR)/place.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/notch.tcl
+PLACE_HOOKS     = $(FLOW_DIR)/place.mk $(FLOW_DIR)/unit_seed.tcl $(FLOW_DIR)/unit_tiles.tcl $(FLOW_DIR)/unit_hold.tcl $(FLOW_DIR)/scan_stitch.tcl \
+                  $(FLOW_DIR)/notch.tcl
 LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl \
                   $(FLOW_DIR)/reset_tree.tcl
 
@@ -90,8 +93,11 @@ FORCE:
 $(SYNTH_RESULTS)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(content_stamp)
 
+# The floorplan's name is an input too.
 $(RESULTS)/floorplan.inputs: $(FLOORPLAN_HOOKS) FORCE
-	$(content_stamp)
+	@mkdir -p $(@D)
+	@(echo FLOORPLAN=$(FLOORPLAN); cat $(filter-out FORCE,$^)) | sha1sum > $@.$$$$; \
+	cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@
 
 $(RESULTS)/place.inputs: $(PLACE_HOOKS) FORCE
 	$(content_stamp)

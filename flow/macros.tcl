@@ -1,23 +1,12 @@
 # -----------------------------------------------------------------------------
-# macros.tcl : SRAM slots of the two histogram clusters and the transforms
+# macros.tcl : SRAM placement in the slots of the floorplan
 # -----------------------------------------------------------------------------
 
 source $::env(RESULTS_DIR)/2_0_outline.tcl
 
-# Slots by instance: column, row and orientation. Port 1 of every bank faces
-# its cluster's channels, port 0 faces outward. The transforms face the spine.
-array set slot {
-    main_view/hist_memory0     {0 2 MX}
-    main_view/hist_memory1     {1 2 R180}
-    main_view/hist_memory2     {0 1 R0}
-    main_view/hist_memory3     {1 1 MY}
-    zoom_view/hist_memory0     {2 2 MX}
-    zoom_view/hist_memory1     {3 2 R180}
-    zoom_view/hist_memory2     {2 1 R0}
-    zoom_view/hist_memory3     {3 1 MY}
-    main_view/transform_memory {0 3 MX}
-    zoom_view/transform_memory {1 3 MX}
-}
+# Slots by instance: column, row and orientation
+source $::env(FLOW_DIR)/floorplans.tcl
+array set slot $::floorplan(slots)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -32,7 +21,11 @@ foreach inst [$block getInsts] {
     }
     lassign $slot($view/$memory) column row orientation
     set x [expr {round($outline(column$column) * $dbu)}]
-    set y [expr {round($outline(row$row) * $dbu)}]
+    set row_y $outline(row$row)
+    if {$row == 2 && $column >= 2} {
+        set row_y $outline(row2_east)
+    }
+    set y [expr {round($row_y * $dbu)}]
     $inst setOrient $orientation
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

@@ -15,6 +15,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS  = -overflow 0.22
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/unit_seed.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/unit_hold.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

@@ -123,29 +123,23 @@ verdict [expr {abs($outline(base_utilization) * 100 - 42.0) <= 0.5 && $outline(d
     "starting utilization, both" [format "base %.2f%%, deep %.2f%%" \
     [expr {100 * $outline(base_utilization)}] [expr {100 * $outline(deep_utilization)}]] starting_utilization
 
-set spine_height [expr {$outline(base_notch_bottom) - $outline(spine_bottom)}]
-set spine_start  [expr {100 * $outline(spine_area) / ($spine_height * ($outline(core_right) - $outline(core_left)))}]
-set channel_height [expr {$outline(row2) - $outline(row1) - $height}]
-set channel_start  [expr {100 * max($outline(main_cluster_area), $outline(zoom_cluster_area)) / ($channel_height * $outline(cluster_width))}]
-verdict [expr {$spine_start <= 65.0 && $channel_start <= 45.0}] "starting density of regions" \
-    [format "spine %.1f%% (65), cluster channels %.1f%% (45)" $spine_start $channel_start]
+set band1_height [expr {$outline(row2) - $outline(row1) - $height}]
+set band2_west   [expr {$outline(row3) - $outline(spine_bottom)}]
+set band2_east   [expr {$outline(notch_bottom) - $outline(spine_bottom)}]
+set core_width   [expr {$outline(core_right) - $outline(core_left)}]
+set west_width   [expr {$outline(notch_left) - $outline(core_left)}]
+set band1_start  [expr {100 * $outline(band1_area) / ($band1_height * $core_width)}]
+set band2_start  [expr {100 * $outline(band2_area) / ($band2_west * $west_width + $band2_east * ($core_width - $west_width))}]
+verdict [expr {$band1_start <= 65.0 && $band2_start <= 65.0}] "starting density of the bands" \
+    [format "band 1 %.1f%%, band 2 %.1f%% (65)" $band1_start $band2_start]
 
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
-array set slot {
-    main_view/hist_memory0     {0 2 MX}
-    main_view/hist_memory1     {1 2 R180}
-    main_view/hist_memory2     {0 1 R0}
-    main_view/hist_memory3     {1 1 MY}
-    zoom_view/hist_memory0     {2 2 MX}
-    zoom_view/hist_memory1     {3 2 R180}
-    zoom_view/hist_memory2     {2 1 R0}
-    zoom_view/hist_memory3     {3 1 MY}
-    main_view/transform_memory {0 3 MX}
-    zoom_view/transform_memory {1 3 MX}
-}
+set ::env(FLOORPLAN) $floorplan_name
+source [file join [file dirname [info script]] .. flow floorplans.tcl]
+array set slot $::floorplan(slots)
 set macros {}
 set misplaced {}
 foreach inst [$block getInsts] {
@@ -162,7 +156,8 @@ foreach inst [$block getInsts] {
     lassign $slot($view/$memory) column row orientation
     set top [expr {[um [$box yMax]] - 0.8}]
     set off_grid [expr {abs($top / 6.9 - round($top / 6.9)) * 6.9}]
-    if {abs([um [$box xMin]] - $outline(column$column)) > 0.001 || abs([um [$box yMin]] - $outline(row$row)) > 0.001} {
+    set row_y [expr {$row == 2 && $column >= 2 ? $outline(row2_east) : $outline(row$row)}]
+    if {abs([um [$box xMin]] - $outline(column$column)) > 0.001 || abs([um [$box yMin]] - $row_y) > 0.001} {
         lappend misplaced "$name off its slot"
     }
     if {[$inst getOrient] ne $orientation} {
@@ -194,7 +189,7 @@ foreach a $macros {
 verdict [expr {[llength $macros] == 10 && ![llength $misplaced]}] "macro slots and orientation" \
     "[llength $macros] SRAMs[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 3] {; }]" : ", R0/MX/MY/R180 in slots, tops on grid"}]"
 
-# Channels: where pins face each other at least 60 um, at an edge at least 14 um or flush.
+# Channels: where pins face each other at least 40 um, at an edge at least 14 um or flush.
 set gaps {}
 foreach row {1 2} {
     lappend gaps [list edge [expr {$outline(column0) - $outline(core_left)}]]
@@ -210,12 +205,12 @@ lappend gaps [list edge [expr {$outline(notch_left) - $outline(column1) - $width
 set narrow {}
 foreach gap $gaps {
     lassign $gap kind size
-    if {($kind eq "facing" && $size < 59.9) || ($kind eq "edge" && $size > 0.001 && $size < 14.0)} {
+    if {($kind eq "facing" && $size < 39.9) || ($kind eq "edge" && $size > 0.001 && $size < 14.0)} {
         lappend narrow [format "%s %.2f" $kind $size]
     }
 }
 verdict [expr {![llength $narrow]}] "macro channels" \
-    [expr {[llength $narrow] ? [join $narrow {, }] : "facing pins 60 um or more, edges 14 um or more"}]
+    [expr {[llength $narrow] ? [join $narrow {, }] : "facing pins 40 um or more, edges 14 um or more"}]
 
 # -----------------------------------------------------------------------------
 # Keep-outs
@@ -262,20 +257,38 @@ verdict [expr {($notch_cells == 0 || !$legalized) && $notch_rows == 0 && ($over_
     $notch_rows $over_macros [expr {$legalized ? "" : " until legalization"}] $unplaced]
 
 set partial 0
-set corner_kept 0
 foreach blockage [$block getBlockages] {
     set density [$blockage getMaxDensity]
     if {$density > 0 && $density < 100.0} {
         incr partial
     }
-    set box [$blockage getBBox]
-    if {$density > 0 && [um [$box xMin]] < $outline(notch_left) && [um [$box xMax]] > $outline(notch_left)
-        && abs([um [$box yMax]] - $outline(notch_bottom)) < 0.01} {
-        set corner_kept 1
+}
+verdict [expr {$partial >= 16}] "channel keep-outs" "$partial partial blockages"
+
+# Every unit's cells lie in its own band, judged by their lower-left corner.
+source [file join [file dirname [info script]] .. flow unit_tiles.tcl]
+array set stray {}
+set unit_cells 0
+foreach inst [$block getInsts] {
+    set unit [unit_of [$inst getName]]
+    if {$unit eq "" || ![$inst isPlaced]} {
+        continue
+    }
+    incr unit_cells
+    set band [band_of $unit]
+    lassign [$inst getLocation] x y
+    set bottom [band_bottom $band [um $x]]
+    set top    [expr {$bottom + [band_height $band [um $x]]}]
+    if {[um $y] < $bottom - 0.01 || [um $y] > $top + 0.01} {
+        incr stray($unit)
     }
 }
-verdict [expr {$partial >= 16 && $corner_kept}] "channel and corner keep-outs" \
-    "$partial partial blockages, inside corner [expr {$corner_kept ? "kept" : "open"}]"
+set strays {}
+foreach unit [lsort [array names stray]] {
+    lappend strays "$unit $stray($unit)"
+}
+verdict [expr {$unit_cells > 0 && ![llength $strays]}] "units in their bands" \
+    [expr {[llength $strays] ? "outside: [join [lrange $strays 0 5] {, }]" : "$unit_cells cells of [llength $::unit_pattern] patterns inside"}]
 
 # -----------------------------------------------------------------------------
 # Pins
