@@ -28,12 +28,13 @@ sign-off reports only. The queries ran on two threads.
 
 ``scripts/sram_intrusions.py`` lists the signal wires that overlap an SRAM
 obstruction of their own layer, and the global-route guides that run under an
-obstruction beyond the macro's outer gcells.
+obstruction beyond the macro's outer gcells. It fails when any such wire is
+left, and ``make sram-intrusions`` runs it on a layout.
 
 .. code-block:: text
 
-   openroad -python -exit scripts/sram_intrusions.py \
-       build/flow/results/sky130hd/zoomraster/base/6_final.odb
+   make sram-intrusions \
+       LAYOUT_DB=build/flow/results/sky130hd/zoomraster/base/6_final.odb
 
 On R18's final base layout it found two nets, both in
 main_view/hist_memory1/macro (R180, outline 787.98, 543.36 to 1471.08,

@@ -105,3 +105,16 @@ clock-tree:
 	$(call clock_tree_corner,slow,$(SPEF_SLOW)); \
 	$(call clock_tree_corner,fast,$(SPEF_FAST)); \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Signal wires inside SRAM obstructions
+# -----------------------------------------------------------------------------
+
+.PHONY: sram-intrusions
+
+sram-intrusions:
+	mkdir -p $(CHECKS_BUILD)/sram-intrusions
+	status=0; openroad -python -exit -no_init $(CHECKS_SCRIPTS)/sram_intrusions.py $(LAYOUT_DB) \
+	    > $(CHECKS_BUILD)/sram-intrusions/$(REVISION).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|total) |^Traceback|Error' $(CHECKS_BUILD)/sram-intrusions/$(REVISION).log || true; \
+	exit $$status
