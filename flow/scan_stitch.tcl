@@ -1,12 +1,6 @@
 # -----------------------------------------------------------------------------
-# scan_stitch.tcl : eight scan chains stitched by placed location
+# scan_stitch.tcl : port registers placed, scan chains stitched
 # -----------------------------------------------------------------------------
-
-# execute_dft_plan mixes clocks without lockup latches and may end a chain on
-# a synchronizer's first stage, so the chains are built here. Chains 0 to 6
-# shift on clk_core, split by x into seven parts of equal length, and chain 7
-# on pclk. Each chain runs north through the west half of its part and back
-# south through the east half, between its pins on the south edge.
 
 source $::env(FLOW_DIR)/notch.tcl
 
@@ -16,8 +10,119 @@ set core_chains 7
 set band [expr {20 * $dbu}]
 
 # -----------------------------------------------------------------------------
+# Record and readout port registers beside their pins
+# -----------------------------------------------------------------------------
+
+# Global placement left the record and readout port registers up to 1,900 um
+# from their pins (run R18), which spends the port budgets on wire. Each
+# register whose D comes from a record or readout input, or whose Q drives
+# such an output, is moved beside its pin with the port buffers between
+# them, so that the wire lies on the register's internal side, which has the
+# whole cycle. Legalization puts them on the rows from there. The logic
+# around each register stays where global placement left it.
+
+# Port buffering takes a delay cell (clkdlybuf4s15_1) as often as a buffer.
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[0-9a-z]*_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+    return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+}
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_distance {inst bterm} {
+    lassign [box_centre [$inst getBBox]] x y
+    lassign [box_centre [$bterm getBBox]] pin_x pin_y
+    return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+}
+
+# Registers and buffers on the way from an input pin to a D pin.
+proc input_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_buffer $inst]} {
+            set below [input_cells [[$inst findITerm X] getNet]]
+            if {[llength $below]} {
+                lappend found $inst {*}$below
+            }
+        } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The register and buffers on the way from a Q pin to an output pin.
+proc output_cells {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            set above [output_cells [[$inst findITerm A] getNet]]
+            return [expr {[llength $above] ? [list {*}$above $inst] : {}}]
+        }
+        if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "Q"} {
+            return [list $inst]
+        }
+    }
+    return {}
+}
+
+set core [$block getCoreArea]
+set port_report [open $::env(REPORTS_DIR)/3_3_port_registers.txt w]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(rec|plane)_t} $name] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set cells [input_cells [$bterm getNet]]
+    } else {
+        set cells [output_cells [$bterm getNet]]
+    }
+    set before {}
+    foreach inst $cells {
+        dict set before $inst [pin_distance $inst $bterm]
+    }
+    lassign [box_centre [$bterm getBBox]] pin_x pin_y
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x [expr {min(max($pin_x - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set y [expr {min(max($pin_y - [$box getDY] / 2, [$core yMin]), [$core yMax] - [$box getDY])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $cells {
+        if {[is_flop $inst]} {
+            puts $port_report [format "%-16s %-50s %8.1f um to %6.1f um" $name [$inst getName] \
+                [expr {double([dict get $before $inst]) / $dbu}] [expr {double([pin_distance $inst $bterm]) / $dbu}]]
+            incr moved
+        }
+    }
+}
+close $port_report
+utl::info FLW 945 "Moved $moved record and readout port registers beside their pins."
+
+# -----------------------------------------------------------------------------
 # Scan flops by clock
 # -----------------------------------------------------------------------------
+
+# execute_dft_plan mixes clocks without lockup latches and may end a chain on
+# a synchronizer's first stage, so the chains are built here. Chains 0 to 6
+# shift on clk_core, split by x into seven parts of equal length, and chain 7
+# on pclk. Each chain runs north through the west half of its part and back
+# south through the east half, between its pins on the south edge.
 
 set domain_of {}
 foreach clock {clk_core pclk} {
@@ -29,7 +134,7 @@ foreach clock {clk_core pclk} {
 set flops(clk_core) {}
 set flops(pclk) {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} {
+    if {![is_flop $inst]} {
         continue
     }
     set name [$inst getName]
@@ -87,7 +192,7 @@ proc flop_loads {inst} {
     set loads {}
     if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__s(e)?df} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
                 lappend loads [$iterm getInst]
             }
         }
@@ -121,6 +226,42 @@ foreach {first second} $pairs {
             set order($chain) [linsert $order($chain) [expr {$position + 1}] $second]
         }
     }
+}
+
+# -----------------------------------------------------------------------------
+# Chain ends beside the scan pins
+# -----------------------------------------------------------------------------
+
+# Sign-off holds the end flops of each chain to the mean clock arrival as
+# port registers, and the serpentine left them 400 to 1,260 um from their
+# scan pins (run R18). Each chain now ends on its flop nearest to scan_out
+# and starts on the one nearest to scan_in. A synchronizer pair moves as
+# one, so that no chain ends on a first stage. The SRAMs of row r1 line the
+# south edge, so even the nearest flops stand about 400 um from the pins.
+set partner {}
+foreach {first second} $pairs {
+    dict set partner $first  [list $first $second]
+    dict set partner $second [list $first $second]
+}
+
+proc nearest_flops {insts bterm partner} {
+    set nearest ""
+    foreach inst $insts {
+        set distance [pin_distance $inst $bterm]
+        if {$nearest eq "" || $distance < $shortest} {
+            set nearest  $inst
+            set shortest $distance
+        }
+    }
+    return [expr {[dict exists $partner $nearest] ? [dict get $partner $nearest] : [list $nearest]}]
+}
+
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    set tail [nearest_flops $order($chain) [$block findBTerm "scan_out\[$chain\]"] $partner]
+    set rest [lmap inst $order($chain) {if {$inst in $tail} continue; set inst}]
+    set head [nearest_flops $rest [$block findBTerm "scan_in\[$chain\]"] $partner]
+    set rest [lmap inst $rest {if {$inst in $head} continue; set inst}]
+    set order($chain) [concat $head $rest $tail]
 }
 
 # -----------------------------------------------------------------------------
@@ -274,8 +415,12 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     $buffer setPlacementStatus PLACED
 
     set clock [expr {$chain < $core_chains ? "clk_core" : "pclk"}]
-    puts $report [format "chain %d  %-8s %6d flops  %s .. %s" $chain $clock [llength $order($chain)] \
-        [[lindex $order($chain) 0] getName] [[lindex $order($chain) end] getName]]
+    set first [lindex $order($chain) 0]
+    set last  [lindex $order($chain) end]
+    puts $report [format "chain %d  %-8s %6d flops  %s (%.1f um from scan_in) .. %s (%.1f um from scan_out)" \
+        $chain $clock [llength $order($chain)] \
+        [$first getName] [expr {double([pin_distance $first [$block findBTerm "scan_in\[$chain\]"]]) / $dbu}] \
+        [$last getName] [expr {double([pin_distance $last $bterm]) / $dbu}]]
     utl::info FLW 943 [format "Scan chain %d on %s: %d flops." $chain $clock [llength $order($chain)]]
 }
 close $report
