@@ -163,7 +163,9 @@ foreach net [dict values $rerouted] {
 }
 utl::info FLW 962 "ECO reroutes [dict size $rerouted] nets."
 
-global_route -end_incremental -allow_congestion
+# Detailed routing starts only from a global route without overflow, so an
+# overflow stops the ECO here.
+global_route -end_incremental
 
 # Detailed routing, fill and the closing reports follow in eco_route.tcl, a
 # session of its own, so that a route that stops on a pin without access is

@@ -1,12 +1,66 @@
 # -----------------------------------------------------------------------------
-# post_grt.tcl : antenna repair on the global routes
+# post_grt.tcl : repair on global-route parasitics, then antennas
+# -----------------------------------------------------------------------------
+
+set repair_report $::env(REPORTS_DIR)/5_1_grt_repair.rpt
+file delete -force $repair_report
+
+proc report_repair {title file} {
+    set report [open $file a]
+    puts $report "# $title"
+    foreach corner {slow fast} {
+        puts $report [format "%-4s setup %8.3f ns  tns %10.3f ns  hold %8.3f ns  tns %10.3f ns" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    puts $report [format "endpoints below zero, setup %d, hold %d" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    puts $report [format "slew violations %d, capacitance violations %d\n" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    close $report
+}
+
+# -----------------------------------------------------------------------------
+# Slew, capacitance and timing
+# -----------------------------------------------------------------------------
+
+# Repair reroutes each net that it changes, and the legalizer's moves are
+# rerouted after it. Neither reroute may leave an overflow, so an overflow
+# stops the stage. Timing repair stops after 1,000 iterations of setup and
+# of hold, about 1 s each on the base revision; repair_design has no bound.
+estimate_parasitics -global_routing
+report_repair "global route, before repair" $repair_report
+set start [clock seconds]
+
+repair_design_helper
+global_route -start_incremental
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_repair "after slew and capacitance repair, [expr {[clock seconds] - $start}] s" $repair_report
+
+repair_timing_helper -max_iterations 1000
+global_route -start_incremental
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_repair "after timing repair, [expr {[clock seconds] - $start}] s" $repair_report
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Antennas
 # -----------------------------------------------------------------------------
 
 # Diodes go in while the nets are global routes, so that detailed routing
 # wires them with everything else. The margin of 30% leaves room for the
-# detours that detailed routing adds in the congested spine. The diodes'
-# reroute keeps the overflow that the first global route was allowed, or
-# detailed routing refuses the guides (DRT-0352).
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+# detours that detailed routing adds in the congested spine.
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_repair "after antenna repair, [expr {[clock seconds] - $start}] s" $repair_report
+
+# The flow wrote the guides before this hook.
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -25,14 +25,3 @@ foreach net [[ord::get_db_block] getNets] {
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The flow's later incremental rounds do not pass GLOBAL_ROUTE_ARGS and stop
-# on the overflow that the first round was allowed to leave (GRT-0116).
-rename ::global_route ::global_route_of_tool
-proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-        lappend args -allow_congestion
-    }
-    ::global_route_of_tool {*}$args
-}
-

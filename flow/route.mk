@@ -1,18 +1,19 @@
 # -----------------------------------------------------------------------------
-# route.mk : global routing and antenna settings
+# route.mk : global routing, repair and antenna settings
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
-
-# The repair on global-route parasitics reroutes its nets incrementally,
-# which had not ended after 30 minutes in the congested channels (run R6).
-# Timing is repaired after the tree and by the ECO on the routed layout.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# A few hundred overflowing edges are left to detailed routing, which has
-# the real tracks, rather than stopping the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# Detailed routing starts only from a global route without overflow, so the
+# stage stops on one.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Slew, capacitance and timing are repaired on the global routes at both
+# corners by post_grt.tcl, which evicts the notch before each legalization
+# and bounds the timing repair, so the flow's own repair is left out. In the
+# congested channels of run R6 that repair had not ended after 30 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas are repaired on the global routes by post_grt.tcl, with a ratio
 # margin that the flow's own repair there lacks. What detailed routing leaves
