@@ -46,6 +46,7 @@ set ::floorplans(slots) {
     }
     edge_channel   30.0
     facing_channel 60.0
+    seeded         1
     band1 {main_mixer main_cic main_banks main_level zoom_level zoom_banks zoom_cic zoom_mixer}
     band2 {record main_halfband main_transform zoom_transform zoom_halfband control registers readout}
 }
@@ -59,8 +60,8 @@ set ::floorplans(slots) {
 # units keep a compact shape there, where the bands of 190 um stretched the
 # transforms into strips 1,000 um long (run P10). The bands take the
 # densities and the channels the widths at which run R18 routed, so the
-# outline starts below 42%. The transforms are seeded under their memories
-# in the west leg, the front ends east of them.
+# outline starts below 42%. It is placed unseeded, so the band lists serve
+# the outline's areas only.
 set ::floorplans(spine) {
     slots {
         main_view/hist_memory0     {0 2 MX}
@@ -107,6 +108,7 @@ set ::floorplans(views) {
     }
     edge_channel   23.0
     facing_channel 46.0
+    seeded         1
     band1 {main_transform zoom_transform zoom_banks zoom_level}
     band2 {record main_mixer main_cic main_banks main_level main_halfband zoom_mixer zoom_cic zoom_halfband control registers readout}
 }
@@ -140,6 +142,7 @@ set ::floorplans(bands) {
     edge_channel   40.0
     facing_channel 80.0
     split {zoom_banks}
+    seeded         1
     band1 {zoom_transform zoom_level zoom_banks0 zoom_halfband zoom_banks1 zoom_cic zoom_banks2 zoom_banks3 zoom_mixer}
     band2 {record main_mixer main_cic main_banks main_level main_halfband main_transform control registers readout}
 }

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(RESULTS_DIR)/2_0_outline.tcl
+source $::env(FLOW_DIR)/floorplans.tcl
 
 set width  683.1
 set height 416.54
@@ -49,3 +50,24 @@ foreach row {1 2 3} {
 }
 partial_blockage $outline(core_left) $outline(core_bottom) $outline(core_right) $outline(row1) $channel_density
 partial_blockage $outline(core_left) [expr {$outline(row3) + $height}] $outline(notch_left) $outline(core_top) $channel_density
+
+# -----------------------------------------------------------------------------
+# Unseeded floorplans
+# -----------------------------------------------------------------------------
+
+# Where the units are not held in their bands, band 1 is held at 45%, so the
+# placer keeps the CICs out of it, whose buses then crossed row r2 through the
+# column channels (run G1). Without it the spine's outline left 4,386 units of
+# global route overflow, 3,131 of them on routes across the SRAMs between the
+# bands (run P11), against 1,167 with it (run R18). The inside corner of the
+# L, which the zoom view's bins, the zoom plane's readout and the settings
+# all pass, is kept thin for their wires and buffers.
+if {![info exists ::floorplan(seeded)]} {
+    set band1_bottom [expr {$outline(row1) + $height}]
+    partial_blockage $outline(core_left) $band1_bottom $outline(east_split) $outline(row2) 45.0
+    partial_blockage $outline(east_split) $band1_bottom $outline(core_right) $outline(row2_east) 45.0
+    set corner_size 60.0
+    partial_blockage [expr {$outline(notch_left) - $corner_size}] [expr {$outline(notch_bottom) - $corner_size}] \
+        [expr {$outline(notch_left) + $corner_size}] $outline(notch_bottom) 25.0
+}
+

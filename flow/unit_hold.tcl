@@ -17,6 +17,11 @@ set dbu   [$block getDbUnitsPerMicron]
 expr {srand(1)}
 
 array set moved {}
+if {![info exists ::floorplan(seeded)]} {
+    source $::env(FLOW_DIR)/scan_stitch.tcl
+    return
+}
+
 foreach inst [$block getInsts] {
     if {[$inst isFixed]} {
         continue

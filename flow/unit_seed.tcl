@@ -13,6 +13,13 @@ uplevel #0 [list source $::env(RESULTS_DIR)/2_0_outline.tcl]
 source $::env(FLOW_DIR)/floorplans.tcl
 source $::env(FLOW_DIR)/unit_tiles.tcl
 
+# The spine is placed unseeded: seeded from its tiles, the same outline left
+# 15,577 units of overflow after five rounds of global routing, against 5,841
+# unseeded (runs P12 and P11).
+if {![info exists ::floorplan(seeded)]} {
+    return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

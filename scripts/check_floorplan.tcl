@@ -287,8 +287,12 @@ set strays {}
 foreach unit [lsort [array names stray]] {
     lappend strays "$unit $stray($unit)"
 }
-verdict [expr {$unit_cells > 0 && ![llength $strays]}] "units in their bands" \
-    [expr {[llength $strays] ? "outside: [join [lrange $strays 0 5] {, }]" : "$unit_cells cells of [llength $::unit_pattern] patterns inside"}]
+if {[info exists ::floorplan(seeded)]} {
+    verdict [expr {$unit_cells > 0 && ![llength $strays]}] "units in their bands" \
+        [expr {[llength $strays] ? "outside: [join [lrange $strays 0 5] {, }]" : "$unit_cells cells of [llength $::unit_pattern] patterns inside"}]
+} else {
+    puts "Units are not held in their bands in floorplan $floorplan_name: [expr {[llength $strays] ? [join $strays {, }] : "none"}] outside."
+}
 
 # -----------------------------------------------------------------------------
 # Pins
