@@ -501,31 +501,35 @@ the interface description.
 
 The outline is an L with its long leg along the south edge and the notch at
 the north-east corner, where the control subsystem of the chip sits. The ten
-SRAMs stand in slots. The histogram banks of each view form a 2 x 2 cluster in
-rows r1 and r2, main in the west half and zoom in the east half, and the two
-transform memories stand in row r3 of the west leg. A logic band, the spine,
-runs across the full width between rows r2 and r3, and its east part lies
-under the notch.
+SRAMs stand in slots of four columns. Rows r1 and r2 span the core, and row r3
+holds two macros in the west leg. Two logic bands run across the core: band 1
+between rows r1 and r2, and band 2, the spine, between rows r2 and r3, whose
+east part lies under the notch.
 
-Row r1 is R0 and row r2 is MX, so that port 1 of every bank faces the
-cluster's channel between the rows, where the banks' update logic and the
-view's log_row are placed. The east column of each cluster is mirrored (MY and
-R180). The transform memories are MX, so that their read ports face the spine.
-No macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above
-a multiple of 6.9 um.
+The histogram banks of each view form a 2 x 2 cluster in rows r1 and r2, main
+in the west half and zoom in the east half, and the two transform memories
+stand in row r3 of the west leg. Row r1 is R0 and row r2 is MX, so that port 1
+of every bank faces band 1, where the banks' update logic and the view's
+log_row are placed. The east column of each cluster is mirrored (MY and R180).
+The transform memories are MX, so that their read ports face the spine. No
+macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above a
+multiple of 6.9 um. Every other unit is placed in the spine.
 
-Each region is sized from the synthesized cell area of the units placed in it:
-the spine at a starting density of 40% and the cluster channels at 45%.
-Channels where macro pins face each other are 60 um wide, the cluster channels
-80 um high, the channels along the core edge 40 um, and the north channel,
-which takes the write ports of the transform memories, 60 um. Because the SRAMs
-block met1 to met4, every wire between the units and to the SRAM ports passes
-through these channels, and their widths are set by global routing, not by
-cell area. Outlines at 42% starting utilization left global routing with
-22,000 to 59,000 units of overflow, and a spine at 55% left detailed routing
-with 21,000 violations in it, and one at 45% let the placer push a CIC into
-the channels. The derived sizes are given in the following
-table, from the synthesis of the frozen RTL (481,039 um2 of cells).
+Because the SRAMs block met1 to met4, every net between the bands passes
+through the column channels at row r2. The nets that join a terminal south of
+row r2 with one north of it are counted on the floorplan database by
+scripts/wiring_budget.tcl, and the channels at row r2 are sized against their
+met2 and met4 tracks, 2.39 a micron at the global router's share. Channels
+where macro pins face each other are 60 um wide, the channels along the core
+edge 40 um and the north channel, which takes the write ports of the
+transform memories, 60 um. Band 1 is sized at a starting density of 36% and
+held at 45% during placement, the spine at 39%, and the column, south and
+north channels are held at 20%. In the deep revision the notch's south edge
+moves down by 4% of the block height, rounded up to whole rows, over the
+notch's full width, and the east half of row r2 is lowered by band 1's share
+of that strip in steps of the 6.9 um macro grid. The same scripts build both
+revisions from the notch depth alone. The derived sizes are given in the
+following table, from the synthesis of run S4 (484,083 um2 of cells).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -534,28 +538,25 @@ table, from the synthesis of the frozen RTL (481,039 um2 of cells).
      - base
      - deep
    * - Die
-     - 3002.42 x 1778.88 um
-     - 3002.42 x 1778.88 um
+     - 3002.42 x 1787.04 um
+     - 3002.42 x 1787.04 um
    * - Notch edge of the core, y
-     - 1294.72 um
-     - 1221.28 um
-   * - Spine height under the notch
-     - 334.82 um
-     - 261.38 um
-   * - Edge, cluster and north channels
-     - 40.00, 80.26, 61.44 um
-     - 40.00, 80.26, 61.44 um
+     - 1300.16 um
+     - 1226.72 um
+   * - Band 1 and spine height
+     - 87.16 and 335.56 um
+     - 87.16 and 335.56 um in the west, 73.36 and 273.72 um under the notch
    * - Starting utilization
-     - 27.73%
-     - 29.59%
+     - 27.58%
+     - 29.41%
 
 Starting utilization is the synthesized cell area over the core area less the
-macros. It misses the specified 42%, and the floorplan scripts still compute
-the target and report the miss. The deep revision moves the notch's south edge
-down by 4% of the block height, rounded up to 27 rows (73.44 um), over the
-notch's full width. The strip comes from the east part of the spine, which
-keeps room for apb_regs, the readout and the zoom banks' write ports. No macro
-moves. The same scripts build both revisions from the notch depth alone.
+macros. It misses the specified 42%. Three arrangements were built at 42% in
+the same scripts (flow/floorplans.tcl: slots, views and bands), each with
+every unit held in one band and a bounding box within 4,710,000 um2, and none
+routed: the ten SRAMs leave the logic about 29% of the core, and at 42% the
+logic's wires need more met1 and met2 than the bands hold. The runs are
+recorded with the floorplan runs.
 
 8.2 Pins
 --------

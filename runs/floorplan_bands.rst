@@ -172,3 +172,50 @@ Bands 190 um high stretch each transform's 72,000 um2 into a strip about
 1,000 um long, whose nets then run far along the band. The spine of run R18,
 335 um high, held the same logic at the same density with 1,167 units of
 overflow.
+
+6. Seeding and holding the units
+================================
+
+Runs P11 and P12 put the spine arrangement of run R18 into this framework
+(flow/floorplans.tcl, floorplan spine: R18's slots and channel widths, band 1
+with the banks and level rows at 36%, band 2 at 39%, 27.58% starting
+utilization, die 3002.42 x 1787.04 um) and placed it unseeded (P11) and
+seeded from tiles as in P6 to P10, without moving cells back (P12). Both
+reached the same wire length in global placement (2.24e6 um against 2.26e6
+in R18), but global routing differed widely, as the following table shows.
+
+.. list-table:: Spine outline, base revision, overflow by congestion report
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - After 5 rounds
+     - After 20 rounds
+     - Final
+   * - P11
+     - Unseeded
+     - 5,841
+     - 1,960
+     - 4,386
+   * - P12
+     - Seeded from tiles
+     - 15,577
+     - stopped
+     - stopped
+
+So the seeding itself raised the overflow almost threefold, and the figures
+of P6 to P10, all seeded, overstate what their floorplans would leave.
+Floorplan C was therefore run again at 42% unseeded (run P13, below). Of
+the 4,299 units that P11's final congestion report lists, 3,131 lay on
+routes across the SRAMs between the bands (1,487 across
+zoom_view/hist_memory0 alone: bank read data, clock leaves, scan enables and
+CIC nets placed in band 1), 834 in the gcell row just above a macro's top
+edge, where the macro covers 0.8 um of the row and global routing gives its
+vertical edges no capacity, 87 at other macro edges and 247 elsewhere. Run
+R18 had held band 1 at 45% and the inside corner at 25%, which this
+framework had dropped; both keep-outs are back for unseeded floorplans.
+
+Two global-routing options were tried on run R18's clock-tree database
+without effect: -grid_origin {0 800}, meant to put the macro tops on gcell
+boundaries, left the gcell grid at the origin (GRIDY 0 6900 13800), and
+-use_cugr left 62,020 units of overflow against FastRoute's 1,167.

@@ -48,3 +48,10 @@ R18,deep,5_1_grt,,,,7960,,
 R18,base,5_2_route 21 rounds,,,,,44408 / 30352 / 28054 / 8394 / 2546 / 1408 / 1099 / 819 / 698 / 561 / 375 / 241 / 187 / 186 / 183 / 182 / 161 / 199 / 172 / 172 / 169 router,
 R18,base,5_4_eco (3487 nets rerouted; 13 rounds),,,,,20660 / 5956 / 4957 / 1539 / 795 / 599 / 522 / 420 / 393 / 355 / 326 / 263 / 224 router,
 R18,base,signoff (func ss; hold tt; routing; DRC),-2.313,-86.43,-0.147,,193 routing / 60 DRC,
+P6,base,5_1_grt (floorplan slots at 42.07%; units seeded and held),,,,360653,,
+P7,base,5_1_grt (floorplan views at 42.14%; units seeded and held),,,,330722,,
+P8,base,5_1_grt (floorplan bands at 42.02%; units seeded and held),,,,62815,,
+P9,base,5_1_grt round 15 of 30 (bands at 33.00%; stopped; congestion report sum),,,,12332,,
+P10,base,5_1_grt round 15 of 30 (bands at 30.01%; 80 um channels; stopped; congestion report sum),,,,8694,,
+P11,base,5_1_grt (spine at 27.58%; unseeded; no band 1 keep-out),,,,4386,,
+P12,base,5_1_grt round 5 of 30 (spine at 27.58%; seeded; stopped; congestion report sum),,,,15577,,
