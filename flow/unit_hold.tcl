@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 expr {srand(1)}
 
-array set moved {}
+array set unit_moved {}
 if {![info exists ::floorplan(seeded)]} {
     source $::env(FLOW_DIR)/scan_stitch.tcl
     return
@@ -42,10 +42,10 @@ foreach inst [$block getInsts] {
     set depth [expr {min(40.0, $top - $bottom) * rand()}]
     set y_um  [expr {$y_um < $bottom ? $bottom + $depth : $top - $depth}]
     $inst setLocation $x [expr {round($y_um * $dbu)}]
-    incr moved($unit)
+    incr unit_moved($unit)
 }
-foreach unit [lsort [array names moved]] {
-    utl::info FLW 931 [format "%-16s %6d cells moved back into %s" $unit $moved($unit) [band_of $unit]]
+foreach unit [lsort [array names unit_moved]] {
+    utl::info FLW 931 [format "%-16s %6d cells moved back into %s" $unit $unit_moved($unit) [band_of $unit]]
 }
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
