@@ -3,9 +3,9 @@
    floorplan_bands.rst : floorplans at the 42% outline, judged at global route
    -----------------------------------------------------------------------------
 
-====================================================================
-Runs P6 to P12: three floorplans at 42% and the outline that routes
-====================================================================
+=============================================================
+Runs P6 to P13: three floorplans at 42% and the spine outline
+=============================================================
 
 These runs took the netlist of run S4 (484,083 um2 of cells without the SRAMs,
 67,247 instances) through floorplan, placement, clock tree and global routing
@@ -219,3 +219,8 @@ Two global-routing options were tried on run R18's clock-tree database
 without effect: -grid_origin {0 800}, meant to put the macro tops on gcell
 boundaries, left the gcell grid at the origin (GRIDY 0 6900 13800), and
 -use_cugr left 62,020 units of overflow against FastRoute's 1,167.
+
+Run P13 took floorplan C at 42% again, unseeded, to the end of global
+routing: 62,026 units of overflow (met2 at 100.1%, met1 at 92.1%), against
+62,815 seeded in P8. At 42% the bands overflow whether or not their units
+are held, so the conclusion of P8 stands.

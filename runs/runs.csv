@@ -55,3 +55,6 @@ P9,base,5_1_grt round 15 of 30 (bands at 33.00%; stopped; congestion report sum)
 P10,base,5_1_grt round 15 of 30 (bands at 30.01%; 80 um channels; stopped; congestion report sum),,,,8694,,
 P11,base,5_1_grt (spine at 27.58%; unseeded; no band 1 keep-out),,,,4386,,
 P12,base,5_1_grt round 5 of 30 (spine at 27.58%; seeded; stopped; congestion report sum),,,,15577,,
+P13,base,5_1_grt (floorplan bands at 42.02%; unseeded),,,,62026,,
+R19,base,5_1_grt (flow LEF with pins drawn over their GDS metal; stopped by the overflow),,,,3130,,
+R20,base,5_1_grt (shipped SRAM pin shapes; stopped by the overflow),,,,1328,,

@@ -176,17 +176,18 @@ to global routing. A global route without overflow, in the flow and in the
 ECO, leaves no guide on a gcell without tracks. This record does not make
 that change.
 
-4. Change to the flow LEF
-=========================
+4. Change to the flow LEF, tried and withdrawn
+=============================================
 
-``scripts/sram_view_lef.py`` now writes the flow's copy of the LEF from the
-kit's LEF and GDS. It adds the antenna gate area of 0.06 um2 to each input
-pin, as the rule before it did, and draws each pin shape out over its own
-metal, din0[0] for example from 115.60, 0.00 to 115.98, 1.06 um to 115.98,
-1.66 um. Any other metal outside the LEF stops the rule. ``flow/flow.mk``
-then runs ``scripts/check_sram_view.py`` on the copy. Synthesis, which reads
-the SRAM's Liberty only, no longer depends on the LEF. A new LEF restarts the
-flow at its first database.
+A generator drew the flow's copy of the LEF from the kit's LEF and GDS. It
+added the antenna gate area of 0.06 um2 to each input pin, as the rule before
+it did, and drew each pin shape out over its own metal, din0[0] for example
+from 115.60, 0.00 to 115.98, 1.06 um to 115.98, 1.66 um, and a second script
+held the copy to the GDS. Run R19 built the base revision with it, and global
+routing left 3,130 units of overflow, 2,064 of them on routes across the
+SRAMs; run R20, the same flow with the shipped pin shapes, left 1,328. The
+longer pins put their access into the macros' blocked gcells, so the flow's
+copy keeps the shipped shapes, and both scripts were removed.
 
 The checks were run on good and bad inputs, with the results given in the
 following table.
@@ -209,7 +210,8 @@ following table.
        (``5_2_route.odb``)
      - PASS, 0 nets
 
-The new LEF was built by ``make -f flow/flow.mk flow-views`` in 24 s.
+The new LEF was built by ``make -f flow/flow.mk flow-views`` in 24 s. The two
+LEF scripts are no longer in the repository.
 
 5. Cost at the pins
 ===================
