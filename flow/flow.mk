@@ -46,15 +46,21 @@ ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENI
 # in the GDS, they put the pins' access into the macros' blocked gcells, and
 # global routing then left 3,130 units of overflow on the base revision
 # against 1,328 (runs R19 and R20).
-$(VIEWS_DIR)/$(SRAM_NAME).lef: $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+#
+# Each view is written anew on every run and replaces the last one only where
+# its content changed, so a change of the rule alone redoes the stages after
+# it, and an unchanged view redoes none.
+$(VIEWS_DIR)/$(SRAM_NAME).lef: $(SRAM_DIR)/lef/$(SRAM_NAME).lef FORCE
 	mkdir -p $(@D)
-	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@.new
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # The 0.04 ns slew limit on address and mask pins, which no cell meets, goes.
 # The SDC's limit applies there instead.
-$(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+$(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib FORCE
 	mkdir -p $(@D)
-	grep -v 'max_transition *: *0.04 *;' $< > $@
+	grep -v 'max_transition *: *0.04 *;' $< > $@.new
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 flow-views: $(SRAM_VIEWS)
 
