@@ -25,8 +25,8 @@ deep one to 1,941 and 1,938. Both miss setup at the slow corner only on the
 main view's clock-gate enable, and both have a routing short that joins VPWR
 and VGND through a signal net. The ten SRAMs block met1 to met4 over 71% of
 the core, and no outline at the specified 42% starting utilization could be
-routed globally (runs G1 and R1 to R5), so the base revision starts at
-27.73%.
+routed globally (runs G1, R1 to R5 and P6 to P13), so the base revision
+starts at 27.58%.
 
 The RTL is frozen at commit 0bbb1b5. From there on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in `runs/`: the
@@ -39,13 +39,27 @@ layout yet contains run S4.
 
 Run R18 builds both revisions on the changed RTL, with the flow's constraints
 leaving the scan controls free (`constraints/flow.sdc`) and reset tree leaves
-bounded in span (`runs/full_pass_fourth.rst`). At global routing the main
-view's gate enable had +2.24 ns at ss, against -2.70 ns in run R14. The base
-revision went on through routing, the ECO and a full `signoff run`: setup at
-ss -2.313 ns, 193 routing violations, 60 DRC markers and 2 LVS shorts,
-against R17's -10.267 ns, 561, 718 and 9. R18's deep revision has not
-reached sign-off, so the table below and `signoff/pending` still give R17,
-the last pass with both revisions signed off.
+bounded in span (`runs/full_pass_fourth.rst`). The base revision went on
+through routing, the ECO and a full `signoff run`: setup at ss -2.313 ns, 193
+routing violations, 60 DRC markers and 2 LVS shorts, against R17's -10.267
+ns, 561, 718 and 9. R18's deep revision has not reached sign-off, so the
+table below and `signoff/pending` still give R17, the last pass with both
+revisions signed off.
+
+The outline was tried again at the specified 42%, with three floorplans that
+differ in arrangement, each with every unit held in one logic band and
+channels sized from a count of the nets between the bands
+(`flow/floorplans.tcl`, `runs/floorplan_bands.rst`, runs P6 to P13). All three
+meet the die goal of 4,710,000 um2, and none routes: global routing left
+360,653, 330,722 and 62,026 units of overflow. The flow now repairs slew,
+capacitance and timing on the global routes at both corners, gives the scan
+controls the shift mode's budget, ends each scan chain next to its pins and
+places the port registers beside theirs, repairs antennas after every route,
+and stops when global routing leaves any overflow, so that detailed routing
+only starts from a clean global route. On the spine outline of R18 (27.58%),
+run R20 stops there: routes across the SRAMs between the bands and the gcell
+row above each macro's top edge hold most of the overflow (see
+`signoff/pending`).
 
 ## Targets and results
 
@@ -57,7 +71,7 @@ Each figure names the run that made it (records in `runs/`).
 | Setup, shift | 0 or more | base ss +16.893 ns, deep ss +9.926 ns | R17, signoff |
 | Hold at ss, tt and ff, both modes | 0 or more | base +0.223 / +0.024 / -0.008 ns; deep +0.329 / +0.119 / +0.033 ns | R17, signoff |
 | Recovery at ss | 0 or more | base -1.457 ns (core reset leaf net); deep +2.417 ns | R17, signoff |
-| Starting utilization | base 42%, deep at most 48% | base 27.73%, deep 29.59% | R14 floorplan |
+| Starting utilization | base 42%, deep at most 48% | base 27.58%, deep 29.41%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | P11 floorplan; P6, P7, P13 |
 | Final utilization (cells over the core less macros) | at most 70% | base 36.57%, deep 39.14% | R17, make utilization |
 | Cells | 38,000 planned, 76,000 ceiling | 66,948 synthesized, 76,820 (base) and 76,140 (deep) placed with taps, tree and repair | R17, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
@@ -76,7 +90,7 @@ Each figure names the run that made it (records in `runs/`).
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.738 to 6.336 ns, skew 1.221 ns; deep 2.149 to 6.515 ns, skew 0.937 ns, over registers and SRAM pins | R17, make clock-tree |
 | Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.744 ns at ss, 204.2 ps at tt on 8 pins; deep 0.248 ns, 131.1 ps | R17, signoff clocks |
 | Static IR drop | 3% per rail | VPWR 0.82%, VGND 0.89% in both | R17, signoff ir |
-| Die | | 3002.42 x 1778.88 um, L-shaped | R17 |
+| Die bounding box | at most 4,710,000 um2 | 3002.42 x 1787.04 um, 5,365,445 um2 (R17: 3002.42 x 1778.88 um) | P11 floorplan |
 
 ## Tools
 
