@@ -63,18 +63,6 @@ set ::floorplans(slots) {
 # outline starts below 42%. It is placed unseeded, so the band lists serve
 # the outline's areas only.
 set ::floorplans(spine) {
-    slots {
-        main_view/hist_memory0     {0 2 MX}
-        main_view/hist_memory1     {1 2 R180}
-        main_view/hist_memory2     {0 1 R0}
-        main_view/hist_memory3     {1 1 MY}
-        zoom_view/hist_memory0     {2 2 MX}
-        zoom_view/hist_memory1     {3 2 R180}
-        zoom_view/hist_memory2     {2 1 R0}
-        zoom_view/hist_memory3     {3 1 MY}
-        main_view/transform_memory {0 3 MX}
-        zoom_view/transform_memory {1 3 MX}
-    }
     edge_channel   40.0
     facing_channel 60.0
     south_channel  40.0
@@ -83,6 +71,8 @@ set ::floorplans(spine) {
     band1 {main_banks main_level zoom_level zoom_banks}
     band2 {record main_transform zoom_transform main_halfband zoom_halfband main_cic zoom_cic main_mixer zoom_mixer control registers readout}
 }
+
+dict set ::floorplans(spine) slots [dict get $::floorplans(slots) slots]
 
 # -----------------------------------------------------------------------------
 # views: each view's five memories together
