@@ -71,3 +71,24 @@ if {![info exists ::floorplan(seeded)]} {
         [expr {$outline(notch_left) + $corner_size}] $outline(notch_bottom) 25.0
 }
 
+
+# -----------------------------------------------------------------------------
+# Above the macros' top edges
+# -----------------------------------------------------------------------------
+
+# Each macro covers 0.8 um of the gcell row above its top edge, and global
+# routing gives that row's vertical edges no capacity, so cells there are
+# held to 5% and little more than the pins' own wires cross it. It took the
+# overflow in that row from 617 to 290 units and the total from 1,328 to
+# 1,120 (runs R20 and P14). A hard blockage would cover the row's tap cells.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set top [expr {[$box yMax] / double($dbu)}]
+    set strip [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {round(($top + 6.2) * $dbu)}]]
+    $strip setMaxDensity 5.0
+}

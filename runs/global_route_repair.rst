@@ -88,6 +88,14 @@ of its area, and 6,040 units lie on routes across the SRAMs. Drawing the SRAM
 pins over their GDS metal put the pins' access inside the macros' blocked
 gcells (R19), so the flow keeps the shipped shapes.
 
+Run P14 held the gcell row above each macro's top edge at 5% placement
+density (flow/keepouts.tcl). On the base revision of R20 this took that row's
+overflow from 617 to 290 units and the total from 1,328 to 1,120 (usage
+47.1%); the routes across the SRAMs fell from 453 to 415, and the units
+elsewhere rose from 143 to 338. The keep-out stays in the flow. A hard
+blockage there covered the row's tap cells and stopped legalization
+(DPL-0033).
+
 3. Not run
 ==========
 

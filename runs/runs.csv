@@ -59,3 +59,4 @@ P13,base,5_1_grt (floorplan bands at 42.02%; unseeded),,,,62026,,
 R19,base,5_1_grt (flow LEF with pins drawn over their GDS metal; stopped by the overflow),,,,3130,,
 R20,base,5_1_grt (shipped SRAM pin shapes; stopped by the overflow),,,,1328,,
 R20,deep,5_1_grt (shipped SRAM pin shapes; stopped by the overflow),,,,8679,,
+P14,base,5_1_grt (spine; row above each macro top held at 5%; stopped by the overflow),,,,1120,,
