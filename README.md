@@ -57,9 +57,10 @@ controls the shift mode's budget, ends each scan chain next to its pins and
 places the port registers beside theirs, repairs antennas after every route,
 and stops when global routing leaves any overflow, so that detailed routing
 only starts from a clean global route. On the spine outline of R18 (27.58%),
-run R20 stops there: routes across the SRAMs between the bands and the gcell
-row above each macro's top edge hold most of the overflow (see
-`signoff/pending`).
+run R20 stopped there, with 1,328 units of overflow on the base revision and
+8,679 on the deep one, most of it on routes across the SRAMs between the bands
+and in the gcell row above each macro's top edge. With that row held clear
+the base revision left 1,120 (run P14, `runs/global_route_repair.rst`).
 
 ## Targets and results
 
