@@ -96,6 +96,12 @@ elsewhere rose from 143 to 338. The keep-out stays in the flow. A hard
 blockage there covered the row's tap cells and stopped legalization
 (DPL-0033).
 
+Run R21 built both revisions with the keep-out in the flow. The base revision
+repeated P14 exactly (1,120 units). The deep revision left 3,177, against
+8,679 in R20: 1,939 on routes across the SRAMs, 505 in the row above the
+macro tops and 604 elsewhere, 533 of those away from any macro (usage
+52.7%), of the 3,048 that its congestion report lists.
+
 3. Not run
 ==========
 

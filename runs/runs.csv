@@ -60,3 +60,5 @@ R19,base,5_1_grt (flow LEF with pins drawn over their GDS metal; stopped by the 
 R20,base,5_1_grt (shipped SRAM pin shapes; stopped by the overflow),,,,1328,,
 R20,deep,5_1_grt (shipped SRAM pin shapes; stopped by the overflow),,,,8679,,
 P14,base,5_1_grt (spine; row above each macro top held at 5%; stopped by the overflow),,,,1120,,
+R21,base,5_1_grt (the flow with the row above each macro top held at 5%; stopped by the overflow),,,,1120,,
+R21,deep,5_1_grt (the flow with the row above each macro top held at 5%; stopped by the overflow),,,,3177,,

@@ -60,7 +60,8 @@ only starts from a clean global route. On the spine outline of R18 (27.58%),
 run R20 stopped there, with 1,328 units of overflow on the base revision and
 8,679 on the deep one, most of it on routes across the SRAMs between the bands
 and in the gcell row above each macro's top edge. With that row held clear
-the base revision left 1,120 (run P14, `runs/global_route_repair.rst`).
+the base revision left 1,120 and the deep one 3,177 (runs P14 and R21,
+`runs/global_route_repair.rst`).
 
 ## Targets and results
 
