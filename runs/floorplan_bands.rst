@@ -224,3 +224,7 @@ Run P13 took floorplan C at 42% again, unseeded, to the end of global
 routing: 62,026 units of overflow (met2 at 100.1%, met1 at 92.1%), against
 62,815 seeded in P8. At 42% the bands overflow whether or not their units
 are held, so the conclusion of P8 stands.
+
+The placed base revision of run P8 (floorplan C at 42%) is drawn in
+runs/zoomraster_base_p8_placed.png, and that of run R21 (the spine) in
+runs/zoomraster_base_r21_placed.png, both by scripts/layout_picture.py.
