@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_route.tcl : detailed routing, fill and closing reports of the ECO
+# eco_route.tcl : ECO detailed route, antenna rounds, fill and reports
 # -----------------------------------------------------------------------------
 # Reads the database that eco.tcl leaves after repair, legalization and
 # global routing. A pin that lost its access point stops detailed routing
@@ -13,53 +13,106 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Nets of pins that lost their access point in an earlier attempt
+# Pins that lost their access point in an earlier attempt
 # -----------------------------------------------------------------------------
 
 set no_access_file $results/5_4_eco_no_access.txt
+set no_access_pins {}
 if {[file exists $no_access_file]} {
     set stream [open $no_access_file]
-    set pins [split [string trim [read $stream]] "\n"]
+    set no_access_pins [split [string trim [read $stream]] "\n"]
     close $stream
+}
+
+# The net of each listed pin is routed anew ahead of every detailed route,
+# since the pin can lose its access in any of them. A diode's pin exists
+# only from the antenna round that adds it.
+proc release_no_access_nets {pins} {
+    set block [ord::get_db_block]
+    set found {}
     foreach pin $pins {
-        set cut [string last / $pin]
+        set cut  [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
         if {$inst eq "NULL"} {
-            utl::error FLW 964 "No instance for the pin $pin of $no_access_file."
+            continue
         }
         set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            utl::error FLW 965 "No net on the pin $pin of $no_access_file."
+            utl::error FLW 965 "No net on the pin $pin that lost its access point."
         }
         set wire [[$iterm getNet] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
         utl::info FLW 966 "Routes the net of $pin again, whose pin lost access."
+        lappend found $pin
     }
+    return $found
 }
 
 # -----------------------------------------------------------------------------
-# Detailed route
+# Detailed route and antenna rounds
 # -----------------------------------------------------------------------------
 
-# The touched nets are routed in one detailed route. Each antenna repair here
-# needs a route of its own, and each such route started over near the
-# router's first rounds (run R15, base revision, with two repair rounds: 2,243
-# violations after the first route, 5,568 after the second and 9,244 after the
-# third, against 432 before the ECO). Antennas were repaired on the global
-# routes ahead of the flow's detailed route, so the few that the ECO's nets
-# break are reported and left to sign-off. The route is bounded at thirteen
-# rounds.
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 12 -verbose 1
-check_antennas -report_file $reports/5_4_eco_antennas.log
+# The touched nets are routed in one detailed route, bounded at thirteen
+# rounds. Each antenna round then repairs the nets that break the rule on
+# their detailed routes and routes again, until none does or three rounds
+# have run. Each round is a detailed route of its own, which costs nearly as
+# much as the first however few diodes it adds.
+set route_arguments [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 12 -verbose 1]
+set released [release_no_access_nets $no_access_pins]
+detailed_route {*}$route_arguments
+
+# conb_1 abutting some cells breaks npc.2 in the GDS (pre_legalize.tcl). The
+# antenna rounds place diodes, and a diode beside a tie cell failed the
+# padding check after fill, so the padding is set ahead of them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
+    set violations [check_antennas -report_file $reports/5_4_eco_antennas.log]
+    utl::info FLW 967 "ECO antenna check after route $round: $violations nets over the rule."
+    if {$violations == 0 || $round > $antenna_rounds} {
+        break
+    }
+    if {![repair_antennas]} {
+        utl::warn FLW 968 "Antenna repair added no diode, $violations nets stay over the rule."
+        break
+    }
+    lappend released {*}[release_no_access_nets $no_access_pins]
+    detailed_route {*}$route_arguments
+}
+
+# The router lists the markers of the session's earlier routes again after
+# each antenna round. In a trial of three rounds on the routed ECO of run
+# R18, 162 of 218 violations stood four times in the report, so the report
+# keeps each entry once. The router writes no report without violations.
+set drc_report $reports/5_4_eco_drc.rpt
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set entries [regexp -all -inline {violation type:[^\n]*(?:\n[ \t][^\n]*)*} [read $stream]]
+    close $stream
+    set distinct {}
+    foreach entry $entries {
+        dict set distinct $entry 1
+    }
+    set stream [open $drc_report w]
+    puts $stream [join [dict keys $distinct] "\n"]
+    close $stream
+    utl::info FLW 969 "ECO route: [dict size $distinct] distinct router violations of [llength $entries] listed."
+}
+
+# A listed pin whose cell this attempt never made cannot have stopped it.
+foreach pin $no_access_pins {
+    if {$pin ni $released} {
+        utl::warn FLW 964 "No instance for the pin $pin of $no_access_file in this attempt."
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Fill, supplies and the result
 # -----------------------------------------------------------------------------
 
-# conb_1 abutting some cells breaks npc.2 in the GDS (pre_legalize.tcl).
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -16,12 +16,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas are repaired on the global routes by post_grt.tcl, with a ratio
-# margin that the flow's own repair there lacks. What detailed routing leaves
-# is repaired by the ECO stage after its own detailed route, so the flow's
-# rounds after detailed routing, each a route of the whole block, are left
-# out too.
+# margin that the flow's own repair there lacks. After detailed routing,
+# each round repairs what is left and routes again, until no net breaks the
+# rule or three rounds have run. The rounds place diodes, so the detailed
+# routing session takes the tie cells' padding from pre_legalize.tcl first.
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_legalize.tcl
 
 # Detailed routing has its own settings file and stamp.
 include $(FLOW_DIR)/droute.mk
