@@ -254,6 +254,75 @@ foreach clock [all_clocks] {
 }
 
 # -----------------------------------------------------------------------------
+# Regions balanced at their drop buffers
+# -----------------------------------------------------------------------------
+
+# The trunk reaches the west regions about 2 ns before the east ones, more
+# than the leaf delay cells below can make up. Each region whose latest
+# register is more than 0.10 ns ahead of the latest region gets delay cells
+# ahead of its drop buffer. The target stays that of the first pass, and a
+# cell that overshoots it is stepped down, since a region pushed past the
+# others would raise the target for all of them.
+set region_ladder {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+                   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set region_ladder_delays {0.20 0.45 0.55 0.65 1.00}
+set region_tolerance     0.10
+
+set drops [lmap name $::clock_drop_buffers {get_cells $name}]
+if {[llength $drops] > 1} {
+    set region_registers {}
+    foreach drop $drops {
+        set registers {}
+        foreach entry [clock_tree_nets [output_net $drop] 1] {
+            lappend registers {*}[lindex $entry 2]
+        }
+        if {[llength $registers]} {
+            dict set region_registers [get_full_name $drop] $registers
+        }
+    }
+    set target [tcl::mathfunc::max {*}[lmap registers [dict values $region_registers] {latest_arrival $registers}]]
+    set added {}
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set changed 0
+        dict for {drop registers} $region_registers {
+            set gap  [expr {$target - [latest_arrival $registers]}]
+            set last [expr {[dict exists $added $drop] ? [lindex [dict get $added $drop] end] : ""}]
+            if {$gap < -0.05 && $last ne ""} {
+                lassign $last cell step
+                if {$step == 0} {
+                    continue
+                }
+                incr step -1
+                replace_cell $cell [lindex $region_ladder $step]
+                dict set added $drop [lreplace [dict get $added $drop] end end [list $cell $step]]
+                incr changed
+            } elseif {$gap > $region_tolerance} {
+                set step 0
+                foreach delay [lrange $region_ladder_delays 1 end] {
+                    if {$gap >= $delay} {
+                        incr step
+                    }
+                }
+                set input [get_pins -of_objects [get_cells $drop] -filter "direction == input"]
+                lassign [[sta::sta_to_db_inst [get_cells $drop]] getLocation] x y
+                insert_buffer -load_pins $input -buffer_cell [lindex $region_ladder $step] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_region_delay
+                dict lappend added $drop [list [driver_cell [get_nets -of_objects $input]] $step]
+                incr changed
+            }
+        }
+        estimate_parasitics -placement
+        if {!$changed} {
+            break
+        }
+    }
+    set latest [lmap registers [dict values $region_registers] {latest_arrival $registers}]
+    utl::info FLW 965 [format "%d delay cells on %d regions, latest register of each %.3f to %.3f ns." \
+        [llength [concat {*}[dict values $added]]] [dict size $region_registers] \
+        [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
+}
+
+# -----------------------------------------------------------------------------
 # Leaf groups balanced with delay cells
 # -----------------------------------------------------------------------------
 
@@ -262,7 +331,8 @@ foreach clock [all_clocks] {
 # wires differ in length. Each group of leaves gets a delay cell ahead of
 # its buffer until its latest register is within 0.08 ns of the clock's
 # latest. A group is the parent net when it drives only leaf buffers, else
-# the single leaf.
+# the single leaf. A clock on a trunk is left out: its region trees spread
+# by 0.36 ns at most, and the cells overshot there, to 0.49 ns of skew.
 set ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
             sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
             sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
@@ -270,6 +340,9 @@ set ladder_delays {0.20 0.25 0.30 0.35 0.50 0.60 0.75 1.00}
 set tolerance     0.08
 
 foreach clock [all_clocks] {
+    if {[get_full_name $clock] in $::clock_trunk_clocks} {
+        continue
+    }
     set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
     set leaves {}
     foreach entry [clock_tree_nets $root 1] {
