@@ -512,8 +512,9 @@ stand in row r3 of the west leg. Row r1 is R0 and row r2 is MX, so that port 1
 of every bank faces band 1, where the banks' update logic and the view's
 log_row are placed. The east column of each cluster is mirrored (MY and R180).
 The transform memories are MX, so that their read ports face the spine. No
-macro is rotated by 90 degrees, and each macro's top edge lies 0.8 um above a
-multiple of 6.9 um. Every other unit is placed in the spine.
+macro is rotated by 90 degrees, and each macro's top edge lies on a multiple
+of 6.9 um, the global router's grid, so that the row above it keeps its
+vertical tracks. Every other unit is placed in the spine.
 
 Because the SRAMs block met1 to met4, every net between the bands passes
 through the column channels at row r2. The nets that join a terminal south of

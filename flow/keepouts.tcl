@@ -76,11 +76,11 @@ if {![info exists ::floorplan(seeded)]} {
 # Above the macros' top edges
 # -----------------------------------------------------------------------------
 
-# Each macro covers 0.8 um of the gcell row above its top edge, and global
-# routing gives that row's vertical edges no capacity, so cells there are
-# held to 5% and little more than the pins' own wires cross it. It took the
-# overflow in that row from 617 to 290 units and the total from 1,328 to
-# 1,120 (runs R20 and P14). A hard blockage would cover the row's tap cells.
+# The row above each macro's top edge carries the pins' own wires, so cells
+# there are held to 5%. With the top edge 0.8 um above the gcell grid, it
+# took the overflow in that row from 617 to 290 units (runs R20 and P14),
+# and the macros now sit on the grid with this row kept (run P15). A hard
+# blockage would cover the row's tap cells.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {

@@ -27,7 +27,7 @@ array set ::rule {
     macro_width        683.1
     macro_height       416.54
     macro_grid         6.9
-    macro_top_offset   0.8
+    macro_top_offset   0.0
     edge_channel       20.0
     facing_channel     40.0
     south_channel      20.0
@@ -50,8 +50,9 @@ proc snap_down {value grid} {
     return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
 }
 
-# Lowest macro row at or above bottom whose top edge lies 0.8 um above the
-# 6.9 um grid.
+# Lowest macro row at or above bottom whose top edge lies on the 6.9 um
+# gcell grid. A top edge 0.8 um above the grid left the gcell row above it
+# without vertical capacity in global routing (runs R20 and P15).
 proc macro_row {bottom} {
     set k [expr {ceil(($bottom + $::rule(macro_height) - $::rule(macro_top_offset)) / $::rule(macro_grid) - 1e-6)}]
     return [expr {round(($k * $::rule(macro_grid) + $::rule(macro_top_offset) - $::rule(macro_height)) * 1000) / 1000.0}]

@@ -4,13 +4,16 @@
 
 source $::env(FLOW_DIR)/pre_legalize.tcl
 
-# The cells' pins are reached on met1 and met2, so global routing keeps most
+# The cells' pins are reached on met1 and met2, so global routing keeps part
 # of those layers for detailed routing and puts the long wires on met3 and
 # met4. At 0.30 and 0.25, global routing left the spine without overflow but
 # the router's first rounds left 72,700 and 62,400 violations there, against
-# 66,800 and about 35,000 at 0.45 and 0.35 (runs R9 and R10).
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# 66,800 and about 35,000 at 0.45 and 0.35 (runs R9 and R10). With the macros
+# on the gcell grid, 0.40 and 0.30 took the overflow after the tree from 497
+# to 82 units (base) and from 1,748 to 168 (deep), with none left on met1
+# and met2 in the base revision (run P15).
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 

@@ -7,7 +7,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Detailed routing starts only from a global route without overflow, so the
 # stage stops on one.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # Slew, capacitance and timing are repaired on the global routes at both
 # corners by post_grt.tcl, which evicts the notch before each legalization

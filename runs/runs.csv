@@ -62,3 +62,9 @@ R20,deep,5_1_grt (shipped SRAM pin shapes; stopped by the overflow),,,,8679,,
 P14,base,5_1_grt (spine; row above each macro top held at 5%; stopped by the overflow),,,,1120,,
 R21,base,5_1_grt (the flow with the row above each macro top held at 5%; stopped by the overflow),,,,1120,,
 R21,deep,5_1_grt (the flow with the row above each macro top held at 5%; stopped by the overflow),,,,3177,,
+P15,base,5_1_grt probe on R21's tree database (met1 0.40 and met2 0.30),,,,306,,
+P15,deep,5_1_grt probe on R21's tree database (met1 0.40 and met2 0.30),,,,658,,
+P15,base,5_1_grt probe on R21's tree database (macros moved 0.8 um down onto the gcell grid),,,,497,,
+P15,deep,5_1_grt probe on R21's tree database (macros moved 0.8 um down onto the gcell grid),,,,1748,,
+P15,base,5_1_grt probe on R21's tree database (macros on the gcell grid; met1 0.40 and met2 0.30),,,,82,,
+P15,deep,5_1_grt probe on R21's tree database (macros on the gcell grid; met1 0.40 and met2 0.30),,,,168,,

@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign $slot($view/$memory) column row orientation
-    set top [expr {[um [$box yMax]] - 0.8}]
+    set top [um [$box yMax]]
     set off_grid [expr {abs($top / 6.9 - round($top / 6.9)) * 6.9}]
     set row_y [expr {$row == 2 && $column >= 2 ? $outline(row2_east) : $outline(row$row)}]
     if {abs([um [$box xMin]] - $outline(column$column)) > 0.001 || abs([um [$box yMin]] - $row_y) > 0.001} {
@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
         lappend misplaced "$name is [$inst getOrient], not $orientation"
     }
     if {$off_grid > 0.006} {
-        lappend misplaced [format "%s top edge %.3f um off 0.8 above the 6.9 um grid" $name $off_grid]
+        lappend misplaced [format "%s top edge %.3f um off the 6.9 um grid" $name $off_grid]
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend misplaced "$name is [$inst getPlacementStatus]"
