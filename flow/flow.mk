@@ -28,7 +28,9 @@ SYNTH_RESULTS = $(FLOW_BUILD)/results/sky130hd/zoomraster/synth
 RESULTS       = $(FLOW_BUILD)/results/sky130hd/zoomraster/$(REVISION)
 NETLIST       = $(SYNTH_RESULTS)/1_2_yosys.v
 
-ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps of one stage run in order, also under make -j: in parallel,
+# io placement started before the global placement that it reads.
+ORFS = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) \
        NUM_CORES=$(NUM_CORES)
 ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENING_$(REVISION)) FLOORPLAN=$(FLOORPLAN) \
@@ -49,18 +51,19 @@ ORFS_REVISION = $(ORFS) FLOW_VARIANT=$(REVISION) NOTCH_DEEPENING=$(NOTCH_DEEPENI
 #
 # Each view is written anew on every run and replaces the last one only where
 # its content changed, so a change of the rule alone redoes the stages after
-# it, and an unchanged view redoes none.
+# it, and an unchanged view redoes none. Both revisions' runs write it at
+# once under make signoff, so each writes its own temporary file.
 $(VIEWS_DIR)/$(SRAM_NAME).lef: $(SRAM_DIR)/lef/$(SRAM_NAME).lef FORCE
 	mkdir -p $(@D)
-	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@.new
-	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@.new.$$$$; \
+	cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv $@.new.$$$$ $@
 
 # The 0.04 ns slew limit on address and mask pins, which no cell meets, goes.
 # The SDC's limit applies there instead.
 $(VIEWS_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib FORCE
 	mkdir -p $(@D)
-	grep -v 'max_transition *: *0.04 *;' $< > $@.new
-	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	grep -v 'max_transition *: *0.04 *;' $< > $@.new.$$$$; \
+	cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv $@.new.$$$$ $@
 
 flow-views: $(SRAM_VIEWS)
 

@@ -102,6 +102,47 @@ repeated P14 exactly (1,120 units). The deep revision left 3,177, against
 macro tops and 604 elsewhere, 533 of those away from any macro (usage
 52.7%), of the 3,048 that its congestion report lists.
 
+Run P15 routed R21's tree databases again, global routing alone with 30
+rounds, to find which of the two causes binds. Lowering the met1 and met2
+adjustments from 0.45 and 0.35 to 0.40 and 0.30 took the overflow from 1,120
+to 306 units (base) and from 3,177 to 658 (deep). Moving the ten macros
+0.8 um down, so that their top edges lie on the 6.9 um gcell grid, took it
+to 497 and 1,748 with the old adjustments, and to 82 and 168 with the new
+ones. The cells were not moved for the probe, so some overlap the macros'
+bottom edges by 0.8 um. With both changes the base revision left no overflow
+on met1 and met2, and the congestion reports' sums fell over the rounds from
+448 to 1 (base) and from 227 to 30 (deep).
+
+.. list-table:: Global-route overflow after the tree, probe P15 on R21's databases
+   :header-rows: 1
+
+   * - Macro top edges
+     - met1 / met2 adjustment
+     - Base
+     - Deep
+   * - 0.8 um above the grid
+     - 0.45 / 0.35
+     - 1,120
+     - 3,177
+   * - 0.8 um above the grid
+     - 0.40 / 0.30
+     - 306
+     - 658
+   * - on the grid
+     - 0.45 / 0.35
+     - 497
+     - 1,748
+   * - on the grid
+     - 0.40 / 0.30
+     - 82
+     - 168
+
+The outline now puts every macro's top edge on the grid
+(flow/outline.tcl), global routing takes 0.40 and 0.30 on met1 and met2
+(flow/pre_route.tcl) and runs up to 50 rounds, and the keep-out above the
+macro tops stays. The remaining units lie on met3 and met4 after layer
+assignment (66 and 16 in the base revision).
+
 3. Not run
 ==========
 
