@@ -14,8 +14,13 @@ source $::env(FLOW_DIR)/pre_legalize.tcl
 # and met2 in the base revision (run P15).
 set_global_routing_layer_adjustment met1 0.40
 set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+
+# Layer assignment then left 146 units (base) and 206 (deep) on met3 and met4
+# alone, with 5 left in the two-dimensional route (run R22). Those layers
+# carry no cell pins, so global routing gets all their tracks: the base
+# revision then routed without overflow (run P16).
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # The tree's upper nets carry a double-spacing rule. Global routing dropped
 # it one net a round, after 30 iterations each, and took 40 minutes for eight
