@@ -102,6 +102,7 @@ signoff: signoff-layouts
 	    $(MAKE) handoff REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) compare-pins PINS_BASE=$(FLOW_RESULTS)/base/6_final.odb PINS_DEEP=$(FLOW_RESULTS)/deep/6_final.odb || status=1; \
+	$(MAKE) handoff-compare || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/base/6_final.v || status=1; \
 	exit $$status
 

@@ -17,13 +17,18 @@ set libs [setting HANDOFF_LIBS]
 # Port list
 # -----------------------------------------------------------------------------
 
-set ports {}
+set ports  {}
+set shapes {}
 if {$pins ne "" && [file readable $pins]} {
     set stream [open $pins]
-    gets $stream header
     while {[gets $stream line] >= 0} {
-        lassign [split $line ,] name direction layer x y edge
+        if {[string match "#*" $line] || [string match "port,*" $line]} {
+            continue
+        }
+        lassign [split $line ,] name direction edge layer x y width height
         dict set ports $name [list $direction $layer $edge]
+        dict set shapes $name [list [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}] \
+                                    [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]]
     }
     close $stream
 }
@@ -40,7 +45,9 @@ if {$lef ne ""} {
     set master "NULL"
     if {[info commands read_lef] eq ""} {
         verdict 0 "LEF read" "this tool has no read_lef"
-    } elseif {![file readable $lef] || [catch {read_lef [setting HANDOFF_TECH_LEF]; read_lef $lef} message]} {
+    } elseif {![file readable $lef] || [catch {read_lef [setting HANDOFF_TECH_LEF]} message]} {
+        verdict 0 "LEF read" "technology LEF not read: [expr {[info exists message] ? $message : {no file}}]"
+    } elseif {[catch {odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP; read_lef $lef} message]} {
         verdict 0 "LEF read" "[file tail $lef] not read: [expr {[info exists message] ? $message : {no file}}]"
     } else {
         foreach library [[ord::get_db] getLibs] {
@@ -113,6 +120,67 @@ if {$lef ne ""} {
                 }
             }
         }
+        # The OVERLAP rectangles give the L, obstructions and pins cover every
+        # routing layer up to met4 over it, and the pins sit where the pin
+        # list puts them.
+        set units   [[ord::get_db_tech] getDbUnitsPerMicron]
+        set legs    {}
+        set covered {}
+        foreach box [$master getObstructions] {
+            set layer [[$box getTechLayer] getName]
+            set area  [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $units / $units}]
+            if {$layer eq "OVERLAP"} {
+                lappend legs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                dict set covered $layer [expr {[dict exists $covered $layer] ? [dict get $covered $layer] + $area : $area}]
+            }
+        }
+        set outline_area 0.0
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1
+            set outline_area [expr {$outline_area + double($x1 - $x0) * ($y1 - $y0) / $units / $units}]
+        }
+        foreach terminal [$master getMTerms] {
+            foreach mpin [$terminal getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [[$box getTechLayer] getName]
+                    set area  [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $units / $units}]
+                    dict set covered $layer [expr {[dict exists $covered $layer] ? [dict get $covered $layer] + $area : $area}]
+                }
+            }
+        }
+        set size_area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        verdict [expr {[llength $legs] == 2 && $outline_area < $size_area}] "LEF outline" \
+            [format "%d OVERLAP rectangles, %.0f of %.0f um2 of the bounding box" [llength $legs] $outline_area $size_area]
+
+        set thin {}
+        foreach layer {met1 met2 met3 met4} {
+            set area [expr {[dict exists $covered $layer] ? [dict get $covered $layer] : 0.0}]
+            if {$area < 0.98 * $outline_area} {
+                lappend thin [format "%s %.1f%%" $layer [expr {100.0 * $area / max($outline_area, 1.0)}]]
+            }
+        }
+        verdict [expr {$outline_area > 0 && ![llength $thin]}] "LEF obstructions met1 to met4" \
+            [expr {[llength $thin] ? "cover with the pins only [join $thin {, }] of the L" : "with the pins at least 98% of the L on each layer"}]
+
+        set moved {}
+        foreach name [dict keys $shapes] {
+            set terminal [$master findMTerm $name]
+            if {$terminal eq "NULL"} {
+                continue
+            }
+            set pin [lindex [[lindex [$terminal getMPins] 0] getGeometry] 0]
+            set drawn [lmap value [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] {expr {double($value) / $units}}]
+            foreach a $drawn b [dict get $shapes $name] {
+                if {abs($a - $b) > 0.0015} {
+                    lappend moved $name
+                    break
+                }
+            }
+        }
+        verdict [expr {![llength $moved]}] "LEF pin shapes" \
+            [expr {[llength $moved] ? "differ from the pin list: [join [lrange $moved 0 4] {, }]" : "[dict size $shapes] at the pin list's position and size"}]
+
         verdict [expr {![llength $high]}] "LEF obstructions above met4" \
             [expr {[llength $high] ? [join [lsort -unique $high] {, }] : "none"}]
         verdict [expr {![llength $blocked]}] "LEF notch pins open to the north" \

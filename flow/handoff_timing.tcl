@@ -3,14 +3,13 @@
 # -----------------------------------------------------------------------------
 
 # Inputs
-foreach name {HANDOFF_DB HANDOFF_LIBERTY HANDOFF_SDC HANDOFF_LIBRARY HANDOFF_MODEL} {
+foreach name {HANDOFF_DB HANDOFF_LIBERTY HANDOFF_SDC HANDOFF_SPEF HANDOFF_LIBRARY HANDOFF_MODEL HANDOFF_LOADS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "Error: $name is not set"
         exit 1
     }
 }
-set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : ""}]
-foreach file [concat $::env(HANDOFF_LIBERTY) $::env(HANDOFF_DB) $::env(HANDOFF_SDC) $spef] {
+foreach file [concat $::env(HANDOFF_LIBERTY) $::env(HANDOFF_DB) $::env(HANDOFF_SDC) $::env(HANDOFF_SPEF)] {
     if {![file readable $file]} {
         puts "Error: no file $file"
         exit 1
@@ -18,7 +17,7 @@ foreach file [concat $::env(HANDOFF_LIBERTY) $::env(HANDOFF_DB) $::env(HANDOFF_S
 }
 
 # -----------------------------------------------------------------------------
-# Libraries and layout
+# Libraries, layout and constraints
 # -----------------------------------------------------------------------------
 
 # Each session loads one corner. With several loaded, write_timing_model gives
@@ -29,41 +28,34 @@ foreach library $::env(HANDOFF_LIBERTY) {
 }
 read_db $::env(HANDOFF_DB)
 
-# -----------------------------------------------------------------------------
-# Parasitics and constraints
-# -----------------------------------------------------------------------------
-
-proc load_parasitics {spef} {
-    if {$spef ne ""} {
-        read_spef $spef
-    } else {
-        estimate_parasitics -placement
-    }
-}
-
-if {$spef eq ""} {
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    puts "parasitics: estimated from placement"
-} else {
-    puts "parasitics: $spef"
-}
-load_parasitics $spef
-
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-
 # write_timing_model adds each input's driving cell to its arcs, and the clock
-# port's to every arc of the block. The SDC's driving cells are therefore
-# removed once it is read, by the command behind set_driving_cell given no
-# cell. set_drive 0 and set_input_transition 0 leave the cell in place.
-foreach port [all_inputs] {
-    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+# port's to every arc of the block, while the chip adds its own driver and
+# load again. The model is therefore made from the hand-off SDC without its
+# drivers and loads.
+set stream [open $::env(HANDOFF_SDC)]
+set constraints [read $stream]
+close $stream
+set kept {}
+set dropped 0
+foreach line [split $constraints "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+        incr dropped
+        continue
+    }
+    lappend kept $line
 }
+set model_sdc [file rootname $::env(HANDOFF_MODEL)].model.sdc
+set stream [open $model_sdc w]
+puts $stream [join $kept "\n"]
+close $stream
+read_sdc $model_sdc
+file delete $model_sdc
+puts "constraints: $::env(HANDOFF_SDC), $dropped driver and load lines left out"
 
-# The SDC's set_load came after the parasitics, and loads set that late are
-# timed wrongly until the parasitics are loaded again.
-load_parasitics $spef
+# The SPEF is read after the constraints, so that no later load is timed on
+# stale parasitics.
+read_spef $::env(HANDOFF_SPEF)
+puts "parasitics: $::env(HANDOFF_SPEF)"
 
 # -----------------------------------------------------------------------------
 # Timing model
@@ -74,3 +66,40 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name [[ord::get_db_block] getName] $::env(HANDOFF_MODEL)
 puts "timing model: $::env(HANDOFF_MODEL)"
+
+# -----------------------------------------------------------------------------
+# Output drivers and their own loads
+# -----------------------------------------------------------------------------
+
+# The load that an output may still take is its driver's limit less the
+# extracted net, which the Liberty step writes into the model.
+set stream [open $::env(HANDOFF_LOADS) w]
+puts $stream "port,driver_cell,driver_pin,net_pf"
+foreach port [lsort [lmap object [all_outputs] {get_full_name $object}]] {
+    set net [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        }
+    }
+    if {$driver eq ""} {
+        puts "Error: output $port has no driving cell"
+        exit 1
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    set name [get_property $driver lib_pin_name]
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name $net]
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $report -> total highest]} {
+        puts "Error: no capacitance reported for net [get_full_name $net]"
+        exit 1
+    }
+    if {$highest ne ""} {
+        set total $highest
+    }
+    puts $stream "$port,$cell,$name,$total"
+}
+close $stream
+puts "output loads: $::env(HANDOFF_LOADS)"

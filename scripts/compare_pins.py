@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -12,6 +13,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 RESULTS = PROJECT / "build/flow/results/sky130hd/zoomraster"
 FIXED_EDGES = ("west", "east", "south")
+ARGUMENTS = None
 
 # DEF orientation as a map of a pin's own rectangle
 ORIENTATIONS = {
@@ -22,9 +24,24 @@ ORIENTATIONS = {
 }
 
 
+REPORT = []
+
+
+def say(line):
+    print(line)
+    REPORT.append(line)
+
+
 def fail(message):
-    print(f"COMPARE PINS FAIL: {message}")
-    sys.exit(1)
+    say(f"COMPARE PINS FAIL: {message}")
+    finish(1)
+
+
+def finish(status):
+    if ARGUMENTS and ARGUMENTS.report:
+        header = [f"# {line}" for line in ARGUMENTS.header.splitlines() if line.strip()]
+        ARGUMENTS.report.write_text("\n".join(header + REPORT) + "\n")
+    sys.exit(status)
 
 
 # -----------------------------------------------------------------------------
@@ -85,6 +102,35 @@ def read_pins(def_path):
     return corners, pins
 
 
+def read_outline(lef_path):
+    """Corners of the L from the OVERLAP rectangles of a LEF abstract"""
+    text = Path(lef_path).read_text()
+    overlap = re.search(r"LAYER OVERLAP ;(.*?)\n\s*(?:LAYER|END)\b", text, re.S)
+    if not overlap:
+        fail(f"{lef_path} has no OVERLAP rectangles")
+    boxes = [tuple(float(value) for value in box)
+             for box in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", overlap.group(1))]
+    if len(boxes) != 2:
+        fail(f"{lef_path} has {len(boxes)} OVERLAP rectangles, not the two legs of the L")
+    (_, _, width, notch), (_, _, notch_x, height) = sorted(boxes, key=lambda box: box[1])
+    return [(0.0, 0.0), (width, 0.0), (width, notch), (notch_x, notch), (notch_x, height), (0.0, height)]
+
+
+def read_pin_list(csv_path):
+    """Per pin, its use and absolute shape in microns, from a hand-off pin list"""
+    lines = [line for line in open(csv_path) if not line.startswith("#")]
+    rows = list(csv.DictReader(lines))
+    if not rows or "width_um" not in rows[0]:
+        fail(f"{csv_path} is no pin list")
+    pins = {}
+    for row in rows:
+        x, y = float(row["x_um"]), float(row["y_um"])
+        width, height = float(row["width_um"]), float(row["height_um"])
+        box = tuple(round(value, 3) for value in (x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+        pins[row["port"]] = {"use": "SIGNAL", "shapes": [(row["layer"], box)], "edge": row["edge"]}
+    return pins
+
+
 def notch_height(corners):
     """Height of the lowest edge east of the notch, the notch's south edge"""
     width = max(x for x, _ in corners)
@@ -115,14 +161,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", type=Path, default=RESULTS / "base/3_place.odb")
     parser.add_argument("--deep", type=Path, default=RESULTS / "deep/3_place.odb")
+    parser.add_argument("--base-lef", type=Path, help="outline of a base pin list")
+    parser.add_argument("--deep-lef", type=Path, help="outline of a deep pin list")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/checks/pins")
+    parser.add_argument("--report", type=Path, help="table and verdict, with this header")
+    parser.add_argument("--header", default="")
     arguments = parser.parse_args()
+    global ARGUMENTS
+    ARGUMENTS = arguments
 
     layouts = {}
     for revision in ("base", "deep"):
         path = getattr(arguments, revision)
         if not path.exists():
             fail(f"missing {path}")
+        if path.suffix == ".csv":
+            lef = getattr(arguments, f"{revision}_lef")
+            if not lef or not lef.exists():
+                fail(f"the pin list {path} needs its LEF abstract for the outline (--{revision}-lef)")
+            layouts[revision] = (read_outline(lef), read_pin_list(path))
+            continue
         if path.suffix == ".odb":
             path = write_def(path.resolve(), arguments.work.resolve())
         layouts[revision] = read_pins(path)
@@ -146,6 +204,9 @@ def main():
         (base_layer, base_box), (deep_layer, deep_box) = base["shapes"][0], deep["shapes"][0]
         edge = edge_of(base_corners, base_box)
         groups.setdefault(edge, []).append(name)
+        for revision, pin in (("base", base), ("deep", deep)):
+            if pin.get("edge", edge) != edge:
+                differences.append(f"{name}: listed on the {pin['edge']} edge in {revision}, drawn on the {edge} edge")
 
         # The notch pins move with the edge, every other signal pin stays.
         expected = base_box
@@ -171,24 +232,26 @@ def main():
     rules = {"west": "identical", "east": "identical", "south": "identical", "other": "identical",
              "notch": f"same x and order, y moved by {shift:+.2f} um ({100 * shift / die_height:+.2f}% of the height)",
              "supply": f"not compared, {base_shapes} shapes in base and {deep_shapes} in deep"}
-    print(f"{'edge':<8} {'pins':>5} {'layers':<10} {'differ':>6}  rule")
+    say(f"base {arguments.base}, deep {arguments.deep}")
+    say(f"{'edge':<8} {'pins':>5} {'layers':<10} {'differ':>6}  rule")
     for edge in ("west", "east", "south", "notch", "other", "supply"):
         names = groups.get(edge, [])
         if not names and edge == "other":
             continue
         layers = ",".join(sorted({layer for name in names for layer, _ in base_pins[name]["shapes"]}))
         differ = sum(1 for text in differences if text.split(" ")[0] in names) if edge != "supply" else 0
-        print(f"{edge:<8} {len(names):>5} {layers:<10} {differ:>6}  {rules[edge]}")
+        say(f"{edge:<8} {len(names):>5} {layers:<10} {differ:>6}  {rules[edge]}")
     for text in differences[:20]:
-        print(f"  {text}")
+        say(f"  {text}")
 
     missing = [edge for edge in FIXED_EDGES + ("notch",) if not groups.get(edge)]
     if missing:
         fail(f"no pins found on the {', '.join(missing)} edge")
     if differences:
         fail(f"{len(differences)} differences between {arguments.base} and {arguments.deep}")
-    print(f"COMPARE PINS PASS: {sum(len(groups.get(edge, [])) for edge in FIXED_EDGES)} west, east and south pins "
-          f"identical, {len(notch)} notch pins moved by {shift:+.2f} um in order")
+    say(f"COMPARE PINS PASS: {sum(len(groups.get(edge, [])) for edge in FIXED_EDGES)} west, east and south pins "
+        f"identical, {len(notch)} notch pins moved by {shift:+.2f} um in order")
+    finish(0)
 
 
 if __name__ == "__main__":
