@@ -163,8 +163,9 @@ handoff-check:
 # -----------------------------------------------------------------------------
 
 # Both sides read the hand-off SDC of the functional mode with its budgets
-# taken from the clock ports, without derates and drivers (section 5 of the
-# integration notes gives the reasons). The reset ports are left out.
+# taken from the clock ports, without derates and drivers, which the model
+# does not hold. The reset ports are left out. A second run with the derates
+# and drivers measures what the model leaves out, and judges nothing.
 handoff-model-check:
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -174,6 +175,12 @@ handoff-model-check:
 	        --tolerance-ps $(HANDOFF_TOLERANCE_PS) --skip $(HANDOFF_RESETS) --work $(HANDOFF_LOGS)/model_$$corner \
 	        --report $(HANDOFF_OUT)/model_check_$$corner.txt \
 	        --header "$(call HANDOFF_HEADER,scripts/check_timing_model.py)" || status=1; \
+	    $(PYTHON) $(HANDOFF_SCRIPTS)/check_timing_model.py --netlist $(HANDOFF_STEM).v \
+	        --spef $(HANDOFF_STEM)_$$corner.spef --sdc $(HANDOFF_STEM)_func.sdc --model $(HANDOFF_STEM)_$$corner.lib \
+	        --liberty $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(HANDOFF_SRAM_LIB) \
+	        --skip $(HANDOFF_RESETS) --keep set_timing_derate set_driving_cell --measure \
+	        --work $(HANDOFF_LOGS)/margin_$$corner --report $(HANDOFF_OUT)/model_margin_$$corner.txt \
+	        --header "$(call HANDOFF_HEADER,scripts/check_timing_model.py)" | grep '^MODEL' || status=1; \
 	done; \
 	exit $$status
 
@@ -197,7 +204,7 @@ handoff-compare:
 HANDOFF_COMMITTED_FILES = $(foreach revision,base deep, \
     $(revision)/$(HANDOFF_CELL)_$(revision).lef $(revision)/pins_$(revision).csv \
     $(foreach corner,$(HANDOFF_CORNERS),$(revision)/$(HANDOFF_CELL)_$(revision)_$(corner).lib \
-        $(revision)/model_check_$(corner).txt))
+        $(revision)/model_check_$(corner).txt $(revision)/model_margin_$(corner).txt))
 
 handoff-commit: handoff-compare
 	@missing=0; \

@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="ports left out of the comparison")
     parser.add_argument("--keep", nargs="*", default=[], choices=["set_timing_derate", "set_driving_cell"],
                         help="constraints kept on both sides, for a study of what the model leaves out")
+    parser.add_argument("--measure", action="store_true",
+                        help="report how far the model lies from flat timing, with no verdict")
     parser.add_argument("--header", default="")
     arguments = parser.parse_args()
 
@@ -150,7 +152,9 @@ def main():
             continue
         difference = model_slack - flat_slack
         verdict = "ok" if abs(difference) <= tolerance else "over"
-        if verdict == "over":
+        if arguments.measure:
+            verdict = "measured"
+        elif verdict == "over":
             misses.append(f"{port} {check}: model {model_slack:+.3f} ns, flat {flat_slack:+.3f} ns")
         rows.append((abs(difference), port, check, f"{flat_slack:+.3f}", f"{model_slack:+.3f}",
                      f"{1000 * difference:+.1f}", f"{verdict}, flat path ends at {endpoint}"))
@@ -167,6 +171,13 @@ def main():
     else:
         summary = (f"MODEL CHECK PASS: {compared} port checks within {arguments.tolerance_ps:.0f} ps of flat timing, "
                    f"worst {1000 * worst:.1f} ps ({arguments.model.name})")
+    if arguments.measure:
+        differences = [float(row[5]) for row in rows if row[5] != "-"]
+        optimistic = [value for value in differences if value > 0]
+        summary = (f"MODEL MARGIN: model slack lies {min(differences):+.1f} to {max(differences):+.1f} ps from flat "
+                   f"timing on {len(differences)} port checks, above it on {len(optimistic)}, by up to "
+                   f"{max(optimistic, default=0.0):.1f} ps ({arguments.model.name})")
+        misses = []
     header = [f"# {line}" for line in arguments.header.splitlines() if line.strip()]
     left_out = [command for command in ("set_timing_derate", "set_driving_cell") if command not in arguments.keep]
     conditions = f"# Both sides read {arguments.sdc.name} with the port budgets at the clock ports"

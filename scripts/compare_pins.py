@@ -232,11 +232,11 @@ def main():
     rules = {"west": "identical", "east": "identical", "south": "identical", "other": "identical",
              "notch": f"same x and order, y moved by {shift:+.2f} um ({100 * shift / die_height:+.2f}% of the height)",
              "supply": f"not compared, {base_shapes} shapes in base and {deep_shapes} in deep"}
-    say(f"base {arguments.base}, deep {arguments.deep}")
+    say(f"base {arguments.base.name}, deep {arguments.deep.name}")
     say(f"{'edge':<8} {'pins':>5} {'layers':<10} {'differ':>6}  rule")
     for edge in ("west", "east", "south", "notch", "other", "supply"):
         names = groups.get(edge, [])
-        if not names and edge == "other":
+        if not names and edge in ("other", "supply"):
             continue
         layers = ",".join(sorted({layer for name in names for layer, _ in base_pins[name]["shapes"]}))
         differ = sum(1 for text in differences if text.split(" ")[0] in names) if edge != "supply" else 0
