@@ -140,3 +140,17 @@ reason = "settings words held stable during the fetch handshake, copied on the s
 scheme = "qualified"
 from   = ["registers.command_code"]
 reason = "command code held stable while the command request is high, copied on the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+
+# make handoff builds these views of each revision from its final layout, and
+# make handoff-commit copies them into handoff/.
+[[rebuilt]]
+committed = "handoff/$variant/*.lef"
+built     = "build/handoff/$variant/*.lef"
+
+[[rebuilt]]
+committed = "handoff/$variant/*.lib"
+built     = "build/handoff/$variant/*.lib"

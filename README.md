@@ -116,8 +116,12 @@ reset check, and runs `signoff --early` on the placed database.
 on each, runs the own checks on the final layouts (scan shift, four-state
 reset check, utilization, clock tree, pin comparison) and writes the hand-off
 views (`make handoff REVISION=base|deep`: GDS, LEF abstract, Liberty models of
-three corners, netlist, SPEF, SDC and pin list). It takes hours and runs
-outside CI. Single stages: `make -f flow/flow.mk flow-place|flow-cts|
+three corners checked against flat timing, netlist, SPEF, stand-alone SDC and
+pin list, then `make handoff-compare` on the two pin lists). It takes hours
+and runs outside CI. `make handoff-faults` shows the model check, the pin
+comparison and the SDC check failing on planted faults, and
+`make handoff-commit` copies the final views into `handoff/`
+(`doc/integration.rst`). Single stages: `make -f flow/flow.mk flow-place|flow-cts|
 flow-global-route|flow-route|flow-final REVISION=base|deep`, and
 `make flow-check` holds a placed database to the floorplan and scan targets.
 
@@ -134,5 +138,6 @@ flow-global-route|flow-route|flow-final REVISION=base|deep`, and
 | flow/ | OpenROAD-flow-scripts settings and hooks |
 | scripts/ | table generators and the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, verification plan, design review |
+| doc/ | specification, interface, verification plan, design review, integration notes |
+| handoff/ | committed hand-off views, written by `make handoff-commit` |
 | runs/ | run table, run records and layout pictures |
