@@ -73,7 +73,9 @@ the ones that ``make handoff`` has just built (``[[rebuilt]]`` in
 final layouts only.
 
 ``make handoff-faults`` shows every hand-off check failing on a planted fault:
-the model check on a model whose plane_tvalid is 0.5 ns late, the pin
+the LEF read-back on an abstract without its OVERLAP rectangles and with
+rec_tdata[0] moved by 5 nm, the model check on a model whose plane_tvalid is
+0.5 ns late, the pin
 comparison on a deep pin list with rec_tdata[0] moved by 5 nm and two notch
 pins swapped, and the SDC check on ``constraints/func.sdc``, which sources a
 helper of the sign-off tool.

@@ -234,7 +234,19 @@ handoff-faults:
 	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_faults.py model $(HANDOFF_BUILD)/base/$(HANDOFF_CELL)_base_$(HANDOFF_SETUP).lib \
 	    $(HANDOFF_FAULTS)/$(HANDOFF_CELL)_base_$(HANDOFF_SETUP).lib
 	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_faults.py pins $(HANDOFF_BUILD)/deep/pins_deep.csv $(HANDOFF_FAULTS)/pins_deep.csv
+	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_faults.py lef $(HANDOFF_BUILD)/base/$(HANDOFF_CELL)_base.lef \
+	    $(HANDOFF_FAULTS)/$(HANDOFF_CELL)_base.lef
 	@status=0; \
+	if HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_PINS=$(HANDOFF_BUILD)/base/pins_base.csv \
+	        HANDOFF_LEF=$(HANDOFF_FAULTS)/$(HANDOFF_CELL)_base.lef HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
+	        $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/handoff_check.tcl > $(HANDOFF_FAULTS)/lef.log 2>&1; then \
+	    echo "handoff-faults: the LEF check passed an abstract without outline and with a moved pin"; status=1; \
+	elif grep -q '^FAIL LEF outline' $(HANDOFF_FAULTS)/lef.log && grep -q '^FAIL LEF pin shapes .*rec_tdata\[0\]' $(HANDOFF_FAULTS)/lef.log; then \
+	    echo "handoff-faults: the LEF check failed on the missing outline and the moved pin, as it must"; \
+	else \
+	    echo "handoff-faults: the LEF check failed, but not on both planted faults"; status=1; \
+	fi; \
+	grep '^FAIL' $(HANDOFF_FAULTS)/lef.log || true; \
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check_timing_model.py --netlist $(HANDOFF_BUILD)/base/$(HANDOFF_CELL)_base.v \
 	        --spef $(HANDOFF_BUILD)/base/$(HANDOFF_CELL)_base_$(HANDOFF_SETUP).spef \
 	        --sdc $(HANDOFF_BUILD)/base/$(HANDOFF_CELL)_base_func.sdc \

@@ -161,7 +161,7 @@ if {$lef ne ""} {
             }
         }
         verdict [expr {$outline_area > 0 && ![llength $thin]}] "LEF obstructions met1 to met4" \
-            [expr {[llength $thin] ? "cover with the pins only [join $thin {, }] of the L" : "with the pins at least 98% of the L on each layer"}]
+            [expr {$outline_area <= 0 ? "no outline to measure them against" : [llength $thin] ? "cover with the pins only [join $thin {, }] of the L" : "with the pins at least 98% of the L on each layer"}]
 
         set moved {}
         foreach name [dict keys $shapes] {

@@ -46,9 +46,23 @@ def moved_pins(source, target):
     print(f"fault: {target}, rec_tdata[0] moved by 5 nm, {notch[0][0]} and {notch[1][0]} swapped")
 
 
+def broken_abstract(source, target):
+    """No OVERLAP rectangles, and rec_tdata[0] drawn 5 nm higher than listed"""
+    text = source.read_text()
+    text, outline = re.subn(r"\n    LAYER OVERLAP ;(\n      RECT [^\n]*)+", "", text)
+    pin = re.search(r"PIN rec_tdata\[0\].*?RECT (\S+) (\S+) (\S+) (\S+) ;", text, re.S)
+    if not outline or not pin:
+        fail(f"{source} has no OVERLAP rectangles or no pin rec_tdata[0]")
+    x0, y0, x1, y1 = (float(value) for value in pin.groups())
+    moved = f"RECT {x0:g} {y0 + 0.005:.3f} {x1:g} {y1 + 0.005:.3f} ;"
+    text = text[:pin.start(1) - 5] + moved + text[pin.end():]
+    target.write_text(text)
+    print(f"fault: {target}, no OVERLAP rectangles, rec_tdata[0] moved by 5 nm")
+
+
 if __name__ == "__main__":
-    faults = {"model": late_output, "pins": moved_pins}
+    faults = {"model": late_output, "pins": moved_pins, "lef": broken_abstract}
     if len(sys.argv) != 4 or sys.argv[1] not in faults:
-        print("usage: handoff_faults.py model|pins SOURCE TARGET")
+        print("usage: handoff_faults.py model|pins|lef SOURCE TARGET")
         sys.exit(2)
     faults[sys.argv[1]](Path(sys.argv[2]), Path(sys.argv[3]))

@@ -118,8 +118,8 @@ reset check, utilization, clock tree, pin comparison) and writes the hand-off
 views (`make handoff REVISION=base|deep`: GDS, LEF abstract, Liberty models of
 three corners checked against flat timing, netlist, SPEF, stand-alone SDC and
 pin list, then `make handoff-compare` on the two pin lists). It takes hours
-and runs outside CI. `make handoff-faults` shows the model check, the pin
-comparison and the SDC check failing on planted faults, and
+and runs outside CI. `make handoff-faults` shows the LEF read-back, the model
+check, the pin comparison and the SDC check failing on planted faults, and
 `make handoff-commit` copies the final views into `handoff/`
 (`doc/integration.rst`). Single stages: `make -f flow/flow.mk flow-place|flow-cts|
 flow-global-route|flow-route|flow-final REVISION=base|deep`, and
