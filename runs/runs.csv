@@ -68,3 +68,7 @@ P15,base,5_1_grt probe on R21's tree database (macros moved 0.8 um down onto the
 P15,deep,5_1_grt probe on R21's tree database (macros moved 0.8 um down onto the gcell grid),,,,1748,,
 P15,base,5_1_grt probe on R21's tree database (macros on the gcell grid; met1 0.40 and met2 0.30),,,,82,,
 P15,deep,5_1_grt probe on R21's tree database (macros on the gcell grid; met1 0.40 and met2 0.30),,,,168,,
+R22,base,5_1_grt (make signoff from a clean checkout; macros on the gcell grid; 50 rounds; stopped by the overflow on met3 and met4),,,,146,,
+R22,deep,5_1_grt (make signoff from a clean checkout; macros on the gcell grid; 50 rounds; stopped by the overflow on met3 and met4),,,,206,,
+P16,base,5_1_grt probe on R22's tree database (met3 and met4 0.05),,,,121,,
+P16,base,5_1_grt probe on R22's tree database (met3 and met4 0.0),,,,0,,
