@@ -37,6 +37,13 @@ utl::info FLW 960 "Took [llength $::sram_clock_pins] SRAM clock pins off their n
 # From one gate in the middle, the tree builder's binary tree took six levels
 # of clkbuf_16 and 3.4 ns at the slow corner to cover the die. It now works
 # below the roots only.
+set ::clock_drop_buffers {}
+set ::clock_trunk_clocks {}
+if {!$::env(CLOCK_TRUNK)} {
+    utl::info FLW 973 "Clock trunk off (CLOCK_TRUNK = 0): the tree builder takes each clock from its port."
+    return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 source $::env(RESULTS_DIR)/2_0_outline.tcl

@@ -21,7 +21,10 @@ before. After the tree, each region whose latest register is more than
 0.10 ns ahead of the latest region gets delay cells ahead of its drop buffer.
 pclk, which has no gate and a small tree in the east part of the spine, keeps
 the stock tree and the leaf balancing. The change is in ``flow/cts.mk``,
-``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``.
+``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``, and it is built only with
+``CLOCK_TRUNK = 1`` (``flow/cts.mk``). The flow's default is the stock tree
+from each clock's port, as in run R23, since no layout with the trunk has
+been routed.
 
 Every run started from the stored placement of the present flow
 (``3_place.odb`` and ``3_place.sdc`` of each revision) and ran the ORFS tree
