@@ -69,6 +69,24 @@ proc median_arrival {pins} {
     return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# Puts the ladder's cell for a gap ahead of a buffer, on the buffer's own
+# place, and returns the new cell and its step: the last step whose delay the
+# gap reaches, counted from the second.
+proc insert_delay_cell {head gap ladder delays name} {
+    set step 0
+    foreach delay [lrange $delays 1 end] {
+        if {$gap >= $delay} {
+            incr step
+        }
+    }
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set input [get_pins -of_objects [get_cells $head] -filter "direction == input"]
+    lassign [[sta::sta_to_db_inst [get_cells $head]] getLocation] x y
+    insert_buffer -load_pins $input -buffer_cell [lindex $ladder $step] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+    return [list [driver_cell [get_nets -of_objects $input]] $step]
+}
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
@@ -297,17 +315,7 @@ if {[llength $drops] > 1} {
                 dict set added $drop [lreplace [dict get $added $drop] end end [list $cell $step]]
                 incr changed
             } elseif {$gap > $region_tolerance} {
-                set step 0
-                foreach delay [lrange $region_ladder_delays 1 end] {
-                    if {$gap >= $delay} {
-                        incr step
-                    }
-                }
-                set input [get_pins -of_objects [get_cells $drop] -filter "direction == input"]
-                lassign [[sta::sta_to_db_inst [get_cells $drop]] getLocation] x y
-                insert_buffer -load_pins $input -buffer_cell [lindex $region_ladder $step] \
-                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_region_delay
-                dict lappend added $drop [list [driver_cell [get_nets -of_objects $input]] $step]
+                dict lappend added $drop [insert_delay_cell $drop $gap $region_ladder $region_ladder_delays clock_region_delay]
                 incr changed
             }
         }
@@ -380,17 +388,7 @@ foreach clock [all_clocks] {
         if {$gap <= $tolerance} {
             continue
         }
-        set step 0
-        foreach delay [lrange $ladder_delays 1 end] {
-            if {$gap >= $delay} {
-                incr step
-            }
-        }
-        set input [get_pins -of_objects [get_cells $head] -filter "direction == input"]
-        lassign [[sta::sta_to_db_inst [get_cells $head]] getLocation] x y
-        insert_buffer -load_pins $input -buffer_cell [lindex $ladder $step] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay
-        dict set added $head [list [driver_cell [get_nets -of_objects $input]] $step 0]
+        dict set added $head [concat [insert_delay_cell $head $gap $ladder $ladder_delays clock_delay] 0]
     }
 
     # Each cell moves a step at a time toward the target, and once it has
