@@ -482,7 +482,52 @@ revision's ``4_1_cts.odb`` of C7) read the same figures at the slow corner:
 Its insertion starts at the earliest gate clock pin, hence the lower first
 figure.
 
-5. Not met and not checked
+5. Global route, run C8
+=======================
+
+Run C8 took the base revision's placement of run R23 with ``CLOCK_TRUNK = 1``
+through the tree and the global route with the flow's repair
+(``make -f flow/flow.mk flow-global-route``, one thread), and R23 itself gives
+the stock tree on the same placement. The project's check (``make
+clock-tree`` on each ``5_1_grt.odb``, parasitics estimated from the global
+routes) read the following.
+
+.. list-table:: Base revision at global route, R23 (stock tree) against C8 (trunk)
+   :header-rows: 1
+
+   * - Item
+     - R23
+     - C8
+   * - Global-route overflow
+     - 0
+     - 0
+   * - clk_core insertion, ss
+     - 1.507 to 5.517 ns
+     - 2.038 to 4.495 ns
+   * - clk_core skew, ss, late / early
+     - 0.688 / 0.622 ns
+     - 0.593 / 0.536 ns
+   * - clk_core insertion, ff
+     - 0.624 to 2.217 ns
+     - 0.803 to 1.833 ns
+   * - clk_core skew, ff, late / early
+     - 0.306 / 0.277 ns
+     - 0.332 / 0.300 ns
+   * - Setup at ss after repair and antenna diodes
+     - -0.035 ns
+     - -0.040 ns
+   * - Slew violations after antenna diodes
+     - 952
+     - 659
+
+The skew of C8 at ss rose from the tree stage's 0.357 ns to 0.593 ns. Its
+worst pair is a zoom view transform register behind gate copy c3r1 (4.495
+ns), whose own region spreads by 0.384 ns, against a main view CIC register
+behind copy c3r1 of the main gate (3.902 ns). The ungated sinks spread from
+2.038 ns (the main gate's clock pin) to 4.385 ns, and the SRAM clock pins
+stand among the latest of their regions. C8 was not routed in detail.
+
+6. Not met and not checked
 ==========================
 
 - Insertion delay stays above the specified 2.5 ns, at 4.22 ns (base) and
@@ -499,11 +544,11 @@ figure.
 - Setup at the slow corner misses by 0.036 ns (base) and 0.010 ns (deep)
   after the tree's repair, at the rec_tready register. The flow's later
   repairs, on the global routes, were not run.
-- No run of this record went past the tree stage: no global or detailed
-  route, no extraction and no ``signoff run``, so the routed insertion, skew,
+- No run of this record went past the global route (C8, base only): no
+  detailed route, no extraction and no ``signoff run``, so the routed insertion, skew,
   clock-pin slew and the equivalence of the gate copies (proved as enables
   by the sign-off's equivalence check) were not seen. ``make clock-tree``
-  was run on the tree stage of C7 only.
+  was run on the tree stage of C7 and on the global route of C8.
 - Port budgets of the shift mode, and hold at the typical corner, were not
   read.
 - The SRAM clock pins clk0 of rows r1 and r2 still hang on leaves up to

@@ -72,3 +72,4 @@ R22,base,5_1_grt (make signoff from a clean checkout; macros on the gcell grid; 
 R22,deep,5_1_grt (make signoff from a clean checkout; macros on the gcell grid; 50 rounds; stopped by the overflow on met3 and met4),,,,206,,
 P16,base,5_1_grt probe on R22's tree database (met3 and met4 0.05),,,,121,,
 P16,base,5_1_grt probe on R22's tree database (met3 and met4 0.0),,,,0,,
+C8,base,5_1_grt (trunk and region trees with CLOCK_TRUNK = 1 on the placement of R23; clk_core skew at ss 0.593 ns),-0.040,,,0,,
