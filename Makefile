@@ -71,8 +71,8 @@ include flow/handoff.mk
 
 FLOW_RESULTS := build/flow/results/sky130hd/zoomraster
 
-# Both revisions are built side by side on their own cores, then judged one
-# after the other, and the own checks run on the final layouts.
+# Both revisions are built side by side on their own cores, then judged side
+# by side, and the own checks run on the final layouts.
 signoff-layouts:
 	$(MAKE) -f flow/flow.mk $(NETLIST)
 	$(MAKE) -j 2 signoff-layout-base signoff-layout-deep
@@ -93,14 +93,20 @@ signoff-own-%:
 	    SPEF_FAST=build/signoff/zoomraster-$*/parasitics/ff_n40C_1v95.spef
 	$(MAKE) scan-flush SCAN_DB=$(FLOW_RESULTS)/$*/6_final.odb CHECKS_BUILD=build/checks/$*
 
+# One revision's sign-off run, own checks and hand-off views, in that order.
+signoff-revision-%:
+	status=0; \
+	$(MAKE) signoff-run-$* || status=1; \
+	$(MAKE) signoff-own-$* || status=1; \
+	$(MAKE) handoff REVISION=$* || status=1; \
+	exit $$status
+
+# The two revisions are judged side by side, each sign-off run on four
+# threads; the checks that read both revisions follow.
 signoff: signoff-layouts
 	mkdir -p build/signoff
 	status=0; \
-	for revision in $(REVISIONS); do \
-	    $(MAKE) signoff-run-$$revision || status=1; \
-	    $(MAKE) signoff-own-$$revision || status=1; \
-	    $(MAKE) handoff REVISION=$$revision || status=1; \
-	done; \
+	$(MAKE) -k -j 2 $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
 	$(MAKE) compare-pins PINS_BASE=$(FLOW_RESULTS)/base/6_final.odb PINS_DEEP=$(FLOW_RESULTS)/deep/6_final.odb || status=1; \
 	$(MAKE) handoff-compare || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/base/6_final.v || status=1; \
