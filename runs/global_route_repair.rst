@@ -146,9 +146,11 @@ assignment (66 and 16 in the base revision).
 3. Not run
 ==========
 
-Detailed routing, the ECO, the final layout and sign-off of the netlist of
-run S4 were not run, because neither revision left a global route without
-overflow. The repair on global routes was measured only on run R18's
+Within the runs of this record, detailed routing, the ECO, the final layout
+and sign-off of the netlist of run S4 were not run, because neither revision
+left a global route without overflow. Run R23 (``runs/full_pass_fifth.rst``)
+then took both revisions through global routing without overflow and into
+detailed routing. The repair on global routes was measured only on run R18's
 clock-tree database (with the overflow allowed for that measurement): setup
 at ss from -0.380 to +0.130 ns, hold at ff from -0.538 to +0.065 ns, slew
 violations from 5,154 to 647.

@@ -63,6 +63,22 @@ and in the gcell row above each macro's top edge. With that row held clear
 the base revision left 1,120 and the deep one 3,177 (runs P14 and R21,
 `runs/global_route_repair.rst`).
 
+With the macro tops on the gcell grid and every met3 and met4 track given to
+global routing, `make signoff` from a clean checkout (run R23,
+`runs/full_pass_fifth.rst`) took both revisions through the tree and the
+global route without overflow (die 3002.42 x 1784.32 um, starting at 27.64%
+and 29.48%), with setup at ss of -0.035 ns (base) and -0.312 ns (deep) after
+the repair on the global routes and the antenna diodes. Detailed routing
+then converged slowly, on met1 shorts among the zoom view's transform and
+mixer cells: the base revision ended its 20 rounds at 283 violations after
+four hours, and the deep one was stopped after round 8 at 5,047, so R23 has
+no sign-off yet. With the met1 and met2 adjustments back at 0.45 and 0.35,
+global routing still left no overflow and the router's first six rounds
+left 6 to 33% fewer violations (probe P17). A clock trunk along the spine with the view gates copied by
+region (`CLOCK_TRUNK = 1`, `runs/clock_tree_floorplan.rst`) lowered the
+latest clk_core arrival at ss from 5.517 to 4.495 ns at the global route
+(run C8), but it has not been routed and is off by default.
+
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`).
@@ -73,7 +89,7 @@ Each figure names the run that made it (records in `runs/`).
 | Setup, shift | 0 or more | base ss +16.893 ns, deep ss +9.926 ns | R17, signoff |
 | Hold at ss, tt and ff, both modes | 0 or more | base +0.223 / +0.024 / -0.008 ns; deep +0.329 / +0.119 / +0.033 ns | R17, signoff |
 | Recovery at ss | 0 or more | base -1.457 ns (core reset leaf net); deep +2.417 ns | R17, signoff |
-| Starting utilization | base 42%, deep at most 48% | base 27.58%, deep 29.41%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | P11 floorplan; P6, P7, P13 |
+| Starting utilization | base 42%, deep at most 48% | base 27.64%, deep 29.48%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | R23 floorplan; P6, P7, P13 |
 | Final utilization (cells over the core less macros) | at most 70% | base 36.57%, deep 39.14% | R17, make utilization |
 | Cells | 38,000 planned, 76,000 ceiling | 66,948 synthesized, 76,820 (base) and 76,140 (deep) placed with taps, tree and repair | R17, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
@@ -92,7 +108,8 @@ Each figure names the run that made it (records in `runs/`).
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.738 to 6.336 ns, skew 1.221 ns; deep 2.149 to 6.515 ns, skew 0.937 ns, over registers and SRAM pins | R17, make clock-tree |
 | Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.744 ns at ss, 204.2 ps at tt on 8 pins; deep 0.248 ns, 131.1 ps | R17, signoff clocks |
 | Static IR drop | 3% per rail | VPWR 0.82%, VGND 0.89% in both | R17, signoff ir |
-| Die bounding box | at most 4,710,000 um2 | 3002.42 x 1787.04 um, 5,365,445 um2 (R17: 3002.42 x 1778.88 um) | P11 floorplan |
+| Die bounding box | at most 4,710,000 um2 | 3002.42 x 1784.32 um, 5,357,278 um2 (R17: 3002.42 x 1778.88 um) | R23 floorplan |
+| Global-route overflow after the tree and repair | 0 | 0 in both revisions | R23 |
 
 ## Tools
 
