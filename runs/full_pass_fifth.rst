@@ -32,8 +32,8 @@ Both revisions have the spine outline: a die of 3002.42 x 1784.32 um
 which starts the base revision at 27.64% and the deep one at 29.48%
 (``2_1_floorplan.log``). ``runs/zoomraster_base_r23_grt.png`` shows the base
 revision's cells after global routing (``make -f flow/flow.mk flow-picture
-STAGE=5_1_grt``): all logic but the banks' lies in the spine between the
-second and third macro rows.
+STAGE=5_1_grt``): most of the logic lies in the spine between the second
+and third macro rows, and a sparser band between the first and second.
 
 .. list-table:: Tree and global route
    :header-rows: 1
