@@ -11,9 +11,12 @@ source $::env(FLOW_DIR)/pre_legalize.tcl
 # 66,800 and about 35,000 at 0.45 and 0.35 (runs R9 and R10). With the macros
 # on the gcell grid, 0.40 and 0.30 took the overflow after the tree from 497
 # to 82 units (base) and from 1,748 to 168 (deep), with none left on met1
-# and met2 in the base revision (run P15).
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
+# and met2 in the base revision (run P15). Once met3 and met4 got all their
+# tracks, 0.45 and 0.35 also left no overflow on the base revision, and the
+# router's first six rounds left 6 to 33% fewer violations than at 0.40 and
+# 0.30 (probe P17 against run R23), so the lower layers keep that share.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 
 # Layer assignment then left 146 units (base) and 206 (deep) on met3 and met4
 # alone, with 5 left in the two-dimensional route (run R22). Those layers
