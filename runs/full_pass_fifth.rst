@@ -254,6 +254,8 @@ margin (+0.034 ns against +0.112 ns). P17 went on routing after this record
 was written. The adjustments of 0.45 and 0.35, with zero overflow, are thus
 the better start for the next run, together with room for the pins of the
 transforms and mixers, which no run has yet given to those units alone.
+The flow now keeps 0.45 and 0.35 (``flow/pre_route.tcl``), after R23; the
+deep revision has not been routed globally with them.
 
 4. Not run
 ==========
