@@ -76,7 +76,7 @@ not with timing and slew met.
 2. Detailed routing
 ===================
 
-Detailed routing is bounded at 20 rounds (``flow/droute.mk``), on seven
+Detailed routing is bounded at round 20 (``flow/droute.mk``), on seven
 threads for each revision. The router's counts after each round, and the
 time of each round, were:
 
@@ -146,6 +146,9 @@ time of each round, were:
    * - 19
      - 283 (9)
      - not run
+   * - 20
+     - 282 (18)
+     - not run
 
 The first rounds are close to run R10's (66,837, 38,009, 34,958, 14,604 with
 the met1 and met2 adjustments at 0.45 and 0.35), but the later rounds fall more
@@ -184,10 +187,21 @@ room there than R18 had.
 
 The deep revision was stopped after round 8 (5,047 violations), since its
 remaining rounds would not have ended within the time left for this record,
-and its seven threads went to probe P17 below. The base revision ended its
-20 rounds at 283 violations, after 244 minutes of detailed routing, and went
-on into the ECO; its ECO, final layout and sign-off had not ended when this
-record was written.
+and its seven threads went to probe P17 below. The base revision ended round
+20 at 282 violations, after 4 h 20 min of detailed routing (the router's own
+figure): 134 on met4 (119 spacing, 15 shorts), 112 on met1, 25 on met2, 10
+on met3 and one cut spacing, so the met4 faults at the macro row's top edge
+are now nearly half of what is left.
+
+The flow's antenna rounds then found 102 nets over the rule (against 5 after
+the repair on the global routes, with a ratio margin of 30), placed 358
+diodes, moved 226 cells, and routed again from the start of the router's
+rounds: 6,239, 2,008, 1,799, 1,200 and 1,068 violations after its first
+five rounds, in 15 minutes. Each of up to three antenna rounds
+(``MAX_REPAIR_ANTENNAS_ITER_DRT = 3``, ``flow/route.mk``) runs such a
+route, so the antenna repair after detailed routing is a second routing
+pass, and its first one was still running when this record was written.
+Neither the ECO nor the final layout of the base revision was reached.
 
 3. Probe P17: met1 and met2 adjustments of 0.45 and 0.35
 =========================================================
@@ -245,11 +259,20 @@ revision. The macro tops stayed on the gcell grid and met3 and met4 at 0.
    * - 5
      - 5,878 (6)
      - 3,929 (7)
+   * - 6
+     - 4,807 (6)
+     - 3,044 (5)
+   * - 7
+     - 3,666 (6)
+     - 2,414 (6)
+   * - 8
+     - 2,934 (9)
+     - 1,893 (8)
 
 Global routing found room for the wires that the higher adjustments took
 from met1 and met2 on met3 and met4, without overflow, and the router's
-first six rounds left 6 to 33% fewer violations than R23's, in about the
-same time (88 minutes against 82). Hold at ff after the diodes kept less
+first nine rounds left 6 to 37% fewer violations than R23's, in about the
+same time (107 minutes against 101). Hold at ff after the diodes kept less
 margin (+0.034 ns against +0.112 ns). P17 went on routing after this record
 was written. The adjustments of 0.45 and 0.35, with zero overflow, are thus
 the better start for the next run, together with room for the pins of the
@@ -266,8 +289,12 @@ deep revision has not been routed globally with them.
   sign-off figures and ``signoff/pending`` still give runs R17 and R18,
   except for the floorplan's figures (die and starting utilization), which
   are R23's.
-- The base revision's ECO and final stages went on after this record was
-  written; the deep revision's detailed routing was stopped after round 8.
+- The base revision's antenna rounds after detailed routing went on after
+  this record was written; the deep revision's detailed routing was stopped
+  after round 8.
+- The antenna margin of the repair on the global routes (30) left 102 nets
+  over the rule on the detailed routes; no run has tried a larger margin or
+  measured which nets they are.
 - Setup, slew and capacitance after the antenna diodes of the global route
   are not repaired again before detailed routing (section 1).
 - The clock insertion and skew of R23 were read on the global routes only

@@ -75,7 +75,7 @@ P16,base,5_1_grt probe on R22's tree database (met3 and met4 0.0),,,,0,,
 C8,base,5_1_grt (trunk and region trees with CLOCK_TRUNK = 1 on the placement of R23; clk_core skew at ss 0.593 ns),-0.040,,,0,,
 R23,base,5_1_grt (make signoff from a clean checkout of 136b06a; repair on global routes then antenna diodes; slew violations 952),-0.035,-0.035,0.112,0,,
 R23,deep,5_1_grt (as base; slew violations 679),-0.312,-0.312,0.126,0,,
-R23,base,5_2_route 20 rounds,,,,,66414 / 43227 / 39834 / 16558 / 8670 / 5878 / 4807 / 3666 / 2934 / 2552 / 1472 / 787 / 722 / 624 / 490 / 412 / 376 / 432 / 338 / 283 router,
+R23,base,5_2_route rounds 0 to 20 (then 102 antenna nets; the antenna round routes again from 6239),,,,,66414 / 43227 / 39834 / 16558 / 8670 / 5878 / 4807 / 3666 / 2934 / 2552 / 1472 / 787 / 722 / 624 / 490 / 412 / 376 / 432 / 338 / 283 / 282 router,
 R23,deep,5_2_route stopped after round 8,,,,,70423 / 47309 / 45619 / 21325 / 13021 / 9792 / 7750 / 6541 / 5047 router,
 P17,base,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; slew violations 870),-0.025,-0.025,0.034,0,,
-P17,base,5_2_route first 6 rounds,,,,,62723 / 36658 / 33991 / 14065 / 6625 / 3929 router,
+P17,base,5_2_route first 9 rounds,,,,,62723 / 36658 / 33991 / 14065 / 6625 / 3929 / 3044 / 2414 / 1893 router,

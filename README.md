@@ -70,11 +70,12 @@ global route without overflow (die 3002.42 x 1784.32 um, starting at 27.64%
 and 29.48%), with setup at ss of -0.035 ns (base) and -0.312 ns (deep) after
 the repair on the global routes and the antenna diodes. Detailed routing
 then converged slowly, on met1 shorts among the zoom view's transform and
-mixer cells: the base revision ended its 20 rounds at 283 violations after
-four hours, and the deep one was stopped after round 8 at 5,047, so R23 has
-no sign-off yet. With the met1 and met2 adjustments back at 0.45 and 0.35,
-global routing still left no overflow and the router's first six rounds
-left 6 to 33% fewer violations (probe P17, base revision only), and the
+mixer cells and at the SRAMs' top edges on met4: the base revision ended
+round 20 at 282 violations after 4 h 20 min, its antenna rounds then placed
+358 diodes and routed again from 6,239, and the deep one was stopped after
+round 8 at 5,047, so R23 has no sign-off yet. With the met1 and met2 adjustments back at 0.45 and 0.35,
+global routing still left no overflow and the router's first nine rounds
+left 6 to 37% fewer violations (probe P17, base revision only), and the
 flow now keeps those adjustments. A clock trunk along the spine with the view gates copied by
 region (`CLOCK_TRUNK = 1`, `runs/clock_tree_floorplan.rst`) lowered the
 latest clk_core arrival at ss from 5.517 to 4.495 ns at the global route
