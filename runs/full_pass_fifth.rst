@@ -273,8 +273,8 @@ Global routing found room for the wires that the higher adjustments took
 from met1 and met2 on met3 and met4, without overflow, and the router's
 first nine rounds left 6 to 37% fewer violations than R23's, in about the
 same time (107 minutes against 101). Hold at ff after the diodes kept less
-margin (+0.034 ns against +0.112 ns). P17 went on routing after this record
-was written. The adjustments of 0.45 and 0.35, with zero overflow, are thus
+margin (+0.034 ns against +0.112 ns). P17 was stopped after round 8, so it
+gives no figure of the later rounds. The adjustments of 0.45 and 0.35, with zero overflow, are thus
 the better start for the next run, together with room for the pins of the
 transforms and mixers, which no run has yet given to those units alone.
 The flow now keeps 0.45 and 0.35 (``flow/pre_route.tcl``), after R23; the
