@@ -277,8 +277,17 @@ margin (+0.034 ns against +0.112 ns). P17 was stopped after round 8, so it
 gives no figure of the later rounds. The adjustments of 0.45 and 0.35, with zero overflow, are thus
 the better start for the next run, together with room for the pins of the
 transforms and mixers, which no run has yet given to those units alone.
-The flow now keeps 0.45 and 0.35 (``flow/pre_route.tcl``), after R23; the
-deep revision has not been routed globally with them.
+The flow now keeps 0.45 and 0.35 (``flow/pre_route.tcl``), after R23.
+
+The deep revision's tree database of R23 was then routed globally with the
+same adjustments on one thread (P17 deep): no overflow, at a usage of 53.6%
+(met1), 48.6% (met2), 49.2% (met3) and 23.3% (met4). Before repair it missed
+setup at ss by 3.481 ns and hold by 1.110 ns (ss) and 1.020 ns (ff), far more
+than R23's deep revision (-0.385 ns, hold met); after slew, capacitance and
+timing repair setup at ss was -0.098 ns (R23: -0.047 ns) and hold at ff
++0.028 ns, with 260 slew violations. Its antenna repair had not ended when
+this record was written, and the paths behind the misses before repair were
+not read.
 
 4. Not run
 ==========

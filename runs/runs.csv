@@ -79,3 +79,4 @@ R23,base,5_2_route rounds 0 to 20 (then 102 antenna nets; the antenna round rout
 R23,deep,5_2_route stopped after round 8,,,,,70423 / 47309 / 45619 / 21325 / 13021 / 9792 / 7750 / 6541 / 5047 router,
 P17,base,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; slew violations 870),-0.025,-0.025,0.034,0,,
 P17,base,5_2_route first 9 rounds,,,,,62723 / 36658 / 33991 / 14065 / 6625 / 3929 / 3044 / 2414 / 1893 router,
+P17,deep,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; one thread; after timing repair, before antenna repair; 260 slew violations),-0.098,-0.098,0.028,0,,

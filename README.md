@@ -75,8 +75,8 @@ round 20 at 282 violations after 4 h 20 min, its antenna rounds then placed
 358 diodes and routed again from 6,239, and the deep one was stopped after
 round 8 at 5,047, so R23 has no sign-off yet. With the met1 and met2 adjustments back at 0.45 and 0.35,
 global routing still left no overflow and the router's first nine rounds
-left 6 to 37% fewer violations (probe P17, base revision only), and the
-flow now keeps those adjustments. A clock trunk along the spine with the view gates copied by
+left 6 to 37% fewer violations (probe P17, base revision; the deep one also
+routed globally without overflow), and the flow now keeps those adjustments. A clock trunk along the spine with the view gates copied by
 region (`CLOCK_TRUNK = 1`, `runs/clock_tree_floorplan.rst`) lowered the
 latest clk_core arrival at ss from 5.517 to 4.495 ns at the global route
 (run C8), but it has not been routed and is off by default.
