@@ -582,8 +582,11 @@ VPWR, vssd1 on VGND) therefore runs on in its own lane as a stub of the same
 width, 16 um out of the macro's top and bottom edges, where it crosses at least
 two met1 rails of its net and takes the straps' via stack at each. The vccd1
 stubs pass over the vssd1 met3 ring on met4. Straps are kept 1 um clear of the
-stubs, so a strap that would meet one is cut back. The ring stripes are not
-block pins, so the rings draw their current through the block's own grid.
+stubs, so a strap that would meet one is cut back. The SRAMs' signal pins lie
+on met4 along the same two edges, so the straps also stop 5 um short of each
+macro's top and bottom edge, which leaves the pins' wires room to leave on
+met4 and drop to met3. The ring stripes are not block pins, so the rings draw
+their current through the block's own grid.
 
 9. Test structures
 ==================

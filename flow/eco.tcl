@@ -51,6 +51,18 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+
+# Antennas that detailed routing left over the rule get their diodes first,
+# on the detailed routes, so that timing repair sees them. The diodes are
+# new cells, so their nets are routed again below with the rest. Tie cells
+# keep their padding while the diodes are legalized (pre_legalize.tcl).
+source $::env(FLOW_DIR)/pre_legalize.tcl
+set antenna_nets [check_antennas -report_file $reports/5_4_eco_antennas_before.log]
+utl::info FLW 970 "ECO: $antenna_nets nets over the antenna rule on the routed layout."
+if {$antenna_nets > 0} {
+    repair_antennas
+}
+
 source $::env(FLOW_DIR)/pre_route.tcl
 global_route -start_incremental
 

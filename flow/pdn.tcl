@@ -70,6 +70,25 @@ foreach stub [sram_ring_stubs] {
         [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
 }
 
+# The SRAMs' signal pins lie on met4 along their top and bottom edges, 1.06 um
+# deep, and straps that ran up to the edge stood over some of them: in run
+# R23 the router left 134 met4 faults (base revision, round 20) between the
+# read data of those pins and the straps' ends, the same ones from round 10
+# on. A band of 5 um beside each such edge keeps the straps back, so that a
+# pin's wire can leave it on met4 and drop to met3 inside the band. The
+# rails in the band still reach the straps beside it.
+set band [expr {round(5.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set bbox [$inst getBBox]
+    lappend ::stub_blockages [odb::dbObstruction_create $block $met4 \
+        [$bbox xMin] [$bbox yMax] [$bbox xMax] [expr {[$bbox yMax] + $band}]]
+    lappend ::stub_blockages [odb::dbObstruction_create $block $met4 \
+        [$bbox xMin] [expr {[$bbox yMin] - $band}] [$bbox xMax] [$bbox yMin]]
+}
+
 # -----------------------------------------------------------------------------
 # Standard cell grid
 # -----------------------------------------------------------------------------

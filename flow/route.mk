@@ -16,14 +16,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas are repaired on the global routes by post_grt.tcl, with a ratio
-# margin that the flow's own repair there lacks. After detailed routing,
-# each round repairs what is left and routes again, until no net breaks the
-# rule or three rounds have run. The rounds place diodes, so the detailed
-# routing session takes the tie cells' padding from pre_legalize.tcl first.
+# margin that the flow's own repair there lacks. What detailed routing leaves
+# over the rule is repaired by the ECO (eco.tcl), whose diodes are routed
+# with its other changes while every other cell stays where it is. The
+# flow's own rounds after detailed routing are left out: each is a detailed
+# route of the whole block, and in run R23 (base revision) the first one
+# placed 358 diodes on 102 nets, moved 226 cells and began again at 6,239
+# violations, after the 4 h 20 min of the first route.
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/pre_legalize.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing has its own settings file and stamp.
 include $(FLOW_DIR)/droute.mk
