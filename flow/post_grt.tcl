@@ -58,9 +58,52 @@ check_placement -verbose
 # detours that detailed routing adds in the congested spine.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 report_repair "after antenna repair, [expr {[clock seconds] - $start}] s" $repair_report
+
+# -----------------------------------------------------------------------------
+# Slew, capacitance and timing again, after the diodes
+# -----------------------------------------------------------------------------
+
+# The diodes' own load is about 1 fF each, but the cells that their
+# legalization moves and the nets that the repair routes again took setup at
+# ss from +0.092 to -0.035 ns (base) and from -0.047 to -0.312 ns (deep), and
+# the slew violations from 125 to 952 and 131 to 679 (run R23), so the
+# repair runs again. After the antenna repair the resizer refuses the global
+# routes' parasitics (EST-0104, inconsistent parasitics state), also inside
+# an incremental route and with diodes alone, until they are estimated from
+# placement once and then from the global routes again (probes on R24's
+# tree database). Routing the block globally again also served, but took
+# setup at ss from -0.523 to -2.702 ns. A net that the repair's buffers and
+# moves take over the rule gets one more antenna round. On R24's base tree
+# database this took setup at ss from -0.523 to +0.077 ns and the slew
+# violations from 859 to 168, with hold at ff at -0.016 ns on 3 endpoints
+# and no net over the antenna rule at the end (probe P18).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+repair_design_helper
+global_route -start_incremental
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -max_iterations 1000
+global_route -start_incremental
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_repair "after repair following the diodes, [expr {[clock seconds] - $start}] s" $repair_report
+
+if {[check_antennas] > 0} {
+    repair_antennas -iterations 2 -ratio_margin 30
+    check_placement
+    estimate_parasitics -global_routing
+    report_repair "after the last antenna round, [expr {[clock seconds] - $start}] s" $repair_report
+}
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # The flow wrote the guides before this hook.
 write_guides $::env(RESULTS_DIR)/route.guide
