@@ -80,3 +80,8 @@ R23,deep,5_2_route stopped after round 8,,,,,70423 / 47309 / 45619 / 21325 / 130
 P17,base,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; slew violations 870),-0.025,-0.025,0.034,0,,
 P17,base,5_2_route first 9 rounds,,,,,62723 / 36658 / 33991 / 14065 / 6625 / 3929 / 3044 / 2414 / 1893 router,
 P17,deep,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; one thread; after timing repair, before antenna repair; 260 slew violations),-0.098,-0.098,0.028,0,,
+R24,base,5_1_grt (make signoff from a clean checkout of 494d9e7; straps 5 um short of SRAM pin edges; repair on global routes then antenna diodes; slew violations 859),-0.523,-2.948,-0.074,0,,
+R24,deep,5_1_grt (as base; slew violations 1010),-0.239,-0.245,0.055,0,,
+R24,base,5_2_route rounds 0 to 20 (3 h 20 min),,,,,61707 / 36588 / 33752 / 13677 / 6792 / 4118 / 3009 / 2406 / 1906 / 1393 / 577 / 355 / 283 / 213 / 162 / 140 / 117 / 122 / 65 / 34 / 16 router,
+R24,deep,5_2_route rounds 0 to 11 (still routing when recorded),,,,,65615 / 40640 / 38228 / 16346 / 8799 / 6335 / 4816 / 4148 / 3078 / 2609 / 1632 / 1045 router,
+P18,base,5_1_grt on R24's tree database (repair again after the antenna diodes; slew violations 168; 0 antenna nets),0.077,0,-0.016,0,,

@@ -1,0 +1,271 @@
+..
+   -----------------------------------------------------------------------------
+   full_pass_sixth.rst : make signoff of both revisions from a clean checkout
+   -----------------------------------------------------------------------------
+
+=====================================================================
+Run R24: ``make signoff`` of both revisions from a clean checkout
+=====================================================================
+
+Run R24 is ``make signoff RECORD=1`` on a fresh clone of commit 494d9e7, with
+an empty build folder, on seven threads for each revision (cores 0 to 6 and
+7 to 13), started at 02:55 UTC. Its flow differs from run R23's
+(``runs/full_pass_fifth.rst``) in three ways:
+
+- Global routing keeps 0.45 of met1 and 0.35 of met2 for detailed routing
+  (probe P17), in place of 0.40 and 0.30.
+- The met4 straps stop 5 um short of each SRAM's top and bottom edge
+  (``flow/pdn.tcl``). In R23 the router left 134 met4 faults after round 20
+  of the base revision, the same ones from round 10 on, each between an
+  SRAM pin's data or address net and a strap that ran up to the macro edge
+  over or beside that pin (at y = 46, 463, 549, 967, 1,300 and 1,719 um, the
+  macro rows' edges, in ``5_route_drc.rpt-10.rpt`` and ``-20.rpt``).
+- The flow's antenna rounds after detailed routing are left out
+  (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``, ``flow/route.mk``); the ECO
+  (``flow/eco.tcl``) places diodes on the nets that detailed routing leaves
+  over the rule, before its timing repair, and routes them with its other
+  changes. In R23 the flow's first antenna round had placed 358 diodes on
+  102 nets, moved 226 cells and begun a second detailed route at 6,239
+  violations.
+
+1. Floorplan, tree and global route
+===================================
+
+The floorplan is R23's (spine outline, die 3002.42 x 1784.32 um, starting
+utilization 27.64% and 29.48%). The grid check passed with the straps'
+band (``FLW-0924`` in ``2_4_floorplan_pdn.log``), and the tree stage placed
+the same 388 (base) and 355 (deep) hold buffers as R23, with the same SRAM
+clock pins on the same leaves.
+
+.. list-table:: Tree and global route, R24
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Deep
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Usage, met1 / met2 / met3 / met4
+     - 50.8 / 45.1 / 46.9 / 18.9%
+     - 53.6 / 49.1 / 48.9 / 22.3%
+   * - Before repair: setup at ss, hold at ss and ff (endpoints below zero)
+     - -0.580 ns, -0.423 / -0.411 ns (7 setup, 191 hold)
+     - -3.545 ns, -0.933 / -0.864 ns (2 setup, 107 hold)
+   * - Slew and capacitance violations before repair
+     - 4,708 and 18
+     - 5,152 and 23
+   * - After slew and capacitance repair: slew violations
+     - 184
+     - 138
+   * - After timing repair: setup at ss, hold at ff, slew violations
+     - -0.195 ns, +0.143 ns, 206
+     - -0.004 ns, +0.143 ns, 169
+   * - After antenna repair: setup at ss, hold at ff, slew and capacitance violations
+     - -0.523 ns, -0.074 ns (14 endpoints), 859 and 6
+     - -0.239 ns, +0.055 ns, 1,010 and 10
+   * - Antenna repair: jumpers, diodes (all rounds); nets over the rule after it
+     - 262, 5,354; 2
+     - 238, 4,559; 9
+
+As in R23 and P17, the antenna repair undoes much of the timing and slew
+repair before it (setup at ss from -0.195 to -0.523 ns on the base
+revision, 206 to 859 slew violations), and nothing repairs them again before
+detailed routing; the ECO takes them on after it. The misses before repair
+are larger than R23's (-0.514 ns setup, hold met before repair): the met1
+and met2 adjustments of 0.45 and 0.35 lengthen the global routes, as probe
+P17 showed on the deep revision. The paths behind them were not read.
+
+The project's clock check on the base revision's ``5_1_grt.odb`` (``make
+clock-tree``, parasitics estimated from the global routes, func mode) read
+clk_core at ss from 1.937 to 6.602 ns with 1.385 ns of skew (late), and at
+ff from 0.795 to 2.705 ns with 0.667 ns, against R23's 1.507 to 5.517 ns
+and 0.688 ns at ss on the same tree (``runs/clock_tree_floorplan.rst``,
+section 5). The latest sink is the clock pin clk1 of
+``main_view/hist_memory2``, which the tree stage hung on a leaf 424 um from
+its driver (``FLW-0962`` in ``4_1_cts.log``); the sinks behind the main
+view's clock gate span 5.340 to 6.602 ns and those behind the zoom view's
+4.841 to 6.116 ns. The clock nets are routed on met3 and met4 only, which
+the higher met1 and met2 adjustments leave more crowded, so the late
+arrivals and the hold misses before repair fit longer clock routes; which
+nets detour was not read.
+
+2. Probe P18: repair again after the antenna diodes
+===================================================
+
+Probe P18 took R24's base tree database (``4_cts.odb``) through the global
+route stage with ``flow/post_grt.tcl`` of commit 479fb79, on four threads
+beside R24. After the antenna repair it repairs slew, capacitance and
+timing once more, then gives the nets left over the rule one more antenna
+round. Everything up to the antenna repair repeated R24's figures exactly.
+
+Three probes on the same tree database, each routing it globally and
+repairing antennas once before calling the resizer, found why the repair
+had not been run there: ``repair_design`` stops with EST-0104
+(inconsistent parasitics state) after an antenna repair, also when that
+repair runs inside an incremental global route and when it places diodes
+alone (``-diode_only``). Estimating the parasitics from placement once and
+then from the global routes again lets it run. Routing the whole block
+globally again also let it run, but took setup at ss to -2.702 ns with
+1,156 slew violations, so the flow does not do that.
+
+.. list-table:: Base revision at global route, R24 against P18
+   :header-rows: 1
+
+   * - Item
+     - R24
+     - P18
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Setup at ss after antenna repair
+     - -0.523 ns (10 endpoints)
+     - -0.523 ns (10 endpoints)
+   * - After the repair that follows the diodes: setup at ss, hold at ff, slew and capacitance violations
+     - not run
+     - +0.078 ns, +0.143 ns, 124 and 1
+   * - After the last antenna round (20 nets, 153 diodes): setup at ss, hold at ff, slew and capacitance violations
+     - not run
+     - +0.077 ns, -0.016 ns (3 endpoints), 168 and 1
+   * - Nets over the antenna rule at the end of the stage
+     - 2
+     - 0
+   * - Stage time on seven (R24) and four (P18) threads
+     - 30 min
+     - 33 min
+
+The flow keeps this repair from commit 479fb79 on (merged after R24 was
+started, so R24 itself does not have it). P18 was not routed in detail.
+
+3. Detailed routing
+===================
+
+Detailed routing is bounded at round 20 (``flow/droute.mk``), on seven
+threads for each revision. The router's counts after each round, with the
+minutes of the round (its own elapsed time), were:
+
+.. list-table:: Router violations after each round (minutes of the round)
+   :header-rows: 1
+
+   * - Round
+     - R24 base
+     - R24 deep
+     - R23 base
+   * - 0
+     - 61,707 (21)
+     - 65,615 (24)
+     - 66,414
+   * - 1
+     - 36,588 (20)
+     - 40,640 (22)
+     - 43,227
+   * - 2
+     - 33,752 (15)
+     - 38,228 (18)
+     - 39,834
+   * - 3
+     - 13,677 (20)
+     - 16,346 (27)
+     - 16,558
+   * - 4
+     - 6,792 (10)
+     - 8,799 (18)
+     - 8,670
+   * - 5
+     - 4,118 (7)
+     - 6,335 (14)
+     - 5,878
+   * - 6
+     - 3,009 (6)
+     - 4,816 (10)
+     - 4,807
+   * - 7
+     - 2,406 (6)
+     - 4,148 (8)
+     - 3,666
+   * - 8
+     - 1,906 (9)
+     - 3,078 (17)
+     - 2,934
+   * - 9
+     - 1,393 (12)
+     - 2,609 (17)
+     - 2,552
+   * - 10
+     - 577 (16)
+     - 1,632 (13)
+     - 1,472
+   * - 11
+     - 355 (9)
+     - running
+     - 787
+   * - 12
+     - 283 (6)
+     - running
+     - 722
+   * - 13
+     - 213 (5)
+     - running
+     - 624
+   * - 14
+     - 162 (8)
+     - running
+     - 490
+   * - 15
+     - 140 (9)
+     - running
+     - 412
+   * - 16
+     - 117 (8)
+     - running
+     - 376
+   * - 17
+     - 122 (8)
+     - running
+     - 432
+   * - 18
+     - 65 (4)
+     - running
+     - 338
+   * - 19
+     - 34 (1)
+     - running
+     - 283
+   * - 20
+     - 16 (0)
+     - running
+     - 282
+
+The base revision's detailed route took 3 h 20 min (the router's figure,
+against 4 h 20 min in R23) and ended round 20 at 16 violations: 10 shorts
+and 3 spacing faults on met1 and 3 shorts on met2, all at x = 1,745 to
+1,875 um, y = 1,044 to 1,111 um, among the nets of the zoom view's mixer
+table (``zoom_view/mixer_select.mixer/quarter_table``) and the zoom
+transform's twiddle table, four of them against VPWR or VGND rails. No
+met4 fault is left: in R23 the 134 met4 faults at the macro rows' edges
+had stood from round 10 to round 20. From round 10 on, R24's counts lie
+between a third and a twentieth of R23's.
+
+The deep revision's rounds took longer (13 to 27 minutes each up to round
+10) and it was still routing when this record was written.
+
+4. ECO of the base revision
+===========================
+
+The ECO stage (``flow/eco.tcl``) read the routed base layout with its
+extracted parasitics at both corners. Before the ECO, the flow's
+constraints gave setup at ss -0.39 ns (``zoom_view/transform``), hold
+below zero (total -1.723 ns) and 2,361 pins over the slew limit
+(``5_4_eco_timing.rpt``). It then:
+
+- found 91 nets over the antenna rule on the detailed routes (110 pins) and
+  placed 279 diodes on them (``FLW-0970``, ``GRT-0015`` in ``5_4_eco.log``);
+- repaired 365 slew and 4 capacitance violations (312 cells resized, 19
+  buffers), found no setup violation on its own estimates, and placed 22
+  hold buffers;
+- touched 632 cells, and routed 1,313 nets again, 154 of them clock nets
+  beside touched cells.
+
+Its detailed route began again at 15,358 violations in its first round,
+against the 16 that the router had left; which faults make up that count
+was not read.

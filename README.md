@@ -81,6 +81,21 @@ region (`CLOCK_TRUNK = 1`, `runs/clock_tree_floorplan.rst`) lowered the
 latest clk_core arrival at ss from 5.517 to 4.495 ns at the global route
 (run C8), but it has not been routed and is off by default.
 
+Run R24 (`runs/full_pass_sixth.rst`, `make signoff RECORD=1` on a fresh
+clone of 494d9e7) stops the met4 straps 5 um short of each SRAM's top and
+bottom edge, where R23's router had left 134 met4 faults between the SRAM
+pins' nets and the straps, and leaves the antenna repair after detailed
+routing to the ECO. The base revision's detailed routing ended round 20 at
+16 violations (R23: 282), all on met1 and met2 among the zoom view's mixer
+and transform cells, after 3 h 20 min (R23: 4 h 20 min). Its ECO found 91
+nets over the antenna rule and placed 279 diodes, and on the extracted
+routes found no setup miss, 22 hold endpoints and 365 slew violations
+(632 cells touched, 1,313 nets routed again). R24 has no sign-off figure
+yet. Probe P18 repairs slew, capacitance and timing once more after the
+antenna diodes of the global route (base: setup at ss from -0.523 to
++0.077 ns, slew violations from 859 to 168, no net over the antenna rule),
+and the flow keeps that repair from commit 479fb79 on, after R24.
+
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`).
