@@ -19,8 +19,8 @@ R6,deep,5_1_grt,,,,8197,,
 R6,base,6_final (signoff),-2.031,,-2.114,,21365 router / 5214 deck,615625
 R6,deep,6_final (signoff),-9.735,,-2.576,,33309 router / 9830 deck,619482
 R7,base,5_2_route after two rounds (cells padded one site),,,,10153,60574 router,
-R8,base,3_place + global route (spine 55%, channels 70%; 0.45/0.35/0.10/0.10),,,,9508,,
-R9,base,3_place + global route (spine 45%, channels 70%; 0.45/0.35/0.10/0.10),,,,7265,,
+R8,base,3_place + global route (spine 55%; channels 70%; 0.45/0.35/0.10/0.10),,,,9508,,
+R9,base,3_place + global route (spine 45%; channels 70%; 0.45/0.35/0.10/0.10),,,,7265,,
 R9,base,5_1_grt (0.30/0.25/0.10/0.10),,,,5005,62376 router after two rounds,
 R10,base,5_2_route stopped after eight rounds (0.45/0.35/0.10/0.10),,,,10714,7356 router,
 R11,base,5_1_grt,,,,14615,,
@@ -79,7 +79,7 @@ R23,base,5_2_route rounds 0 to 20 (then 102 antenna nets; the antenna round rout
 R23,deep,5_2_route stopped after round 8,,,,,70423 / 47309 / 45619 / 21325 / 13021 / 9792 / 7750 / 6541 / 5047 router,
 P17,base,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; slew violations 870),-0.025,-0.025,0.034,0,,
 P17,base,5_2_route first 9 rounds,,,,,62723 / 36658 / 33991 / 14065 / 6625 / 3929 / 3044 / 2414 / 1893 router,
-P17,deep,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; one thread; after timing repair, before antenna repair; 260 slew violations),-0.098,-0.098,0.028,0,,
+P17,deep,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; one thread; after timing repair; before antenna repair; 260 slew violations),-0.098,-0.098,0.028,0,,
 R24,base,5_1_grt (make signoff from a clean checkout of 494d9e7; straps 5 um short of SRAM pin edges; repair on global routes then antenna diodes; slew violations 859),-0.523,-2.948,-0.074,0,,
 R24,deep,5_1_grt (as base; slew violations 1010),-0.239,-0.245,0.055,0,,
 R24,base,5_2_route rounds 0 to 20 (3 h 20 min),,,,,61707 / 36588 / 33752 / 13677 / 6792 / 4118 / 3009 / 2406 / 1906 / 1393 / 577 / 355 / 283 / 213 / 162 / 140 / 117 / 122 / 65 / 34 / 16 router,
