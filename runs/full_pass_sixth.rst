@@ -269,3 +269,61 @@ below zero (total -1.723 ns) and 2,361 pins over the slew limit
 Its detailed route began again at 15,358 violations in its first round,
 against the 16 that the router had left; which faults make up that count
 was not read.
+
+The ECO's first two rounds left 53,705 and 37,580 violations (26 and 19
+minutes): its detailed route of 1,313 nets took as long as the block's
+first route and began from nearly as many faults, so the bound of twelve
+rounds (``flow/eco_route.tcl``) ends it far from R24's 16. That the ECO's
+route starts over was also seen in run R17 (21,831 after its first round,
+580 after its thirteenth, against 432 before it), and its cause was not
+found.
+
+5. Probe P19: sign-off of the base revision's route before the ECO
+==================================================================
+
+To measure R24's detailed route while the ECO ran, probe P19 wrote the
+final layout straight from the base revision's ``5_route.odb`` (the flow's
+final step, ``do-6_final.sdc do-6_report do-gds``, in a clone of 494d9e7 with
+a copy of R24's build, without the ECO) and ran ``signoff run
+signoff/zoomraster.toml -D variant=base -j 4`` on it, in an output folder of
+its own, without ``--record``. It is thus the sign-off of a layout that the
+flow does not hand off: no timing, slew or antenna repair after detailed
+routing.
+
+.. list-table:: Sign-off of the base revision's detailed route without the ECO (P19), against R17's base revision after its ECO
+   :header-rows: 1
+
+   * - Check
+     - P19
+     - R17 base
+   * - routing
+     - 16 violations (met1 10 shorts and 3 spacing, met2 3 shorts), 10 shorts between nets, 4 of them with VGND or VPWR
+     - 561 violations, 61 shorts
+   * - lvs
+     - 6 shorts, the router's; no other fault, and no wire contact at an SRAM edge
+     - 9 shorts, 2,296 wire contacts at SRAM edges
+   * - antenna
+     - 91 nets (the ECO's repair not run)
+     - 108 nets
+   * - slack, setup at ss (func)
+     - -1.064 ns, 15 endpoints, all in the zoom view's transform
+     - -10.267 ns (main view clock-gate enable)
+   * - slack, hold at tt and ff (both modes)
+     - -0.077 and -0.059 ns, one endpoint (scan input of the core reset synchronizer's first stage)
+     - +0.024 and -0.008 ns
+   * - electrical: pins over the slew limit at ss, tt, ff; capacitance at ss
+     - 2,752, 133, 52 (worst 5.007 ns at ss, a zoom transform net with an antenna diode); 5 pins
+     - 2,863 at ss; 53 pins
+   * - clocks: port-register skew at ss and tt, clock-pin slew at tt
+     - 0.973 ns (21 of 108) and 0.544 ns (2); 200.9 ps on 16 pins
+     - 0.744 ns (2 of 108); 204.2 ps on 8 pins
+   * - ir, grid, power, parasitics, corners, equiv, rtl, macros, placement, structure, crossings, size, design, bench, coverage, sdc, constrained, exceptions
+     - pass
+     - pass
+
+The router's 16 faults are all that the routing and LVS checks find: the
+straps' band and the macro tops on the gcell grid left no met4 fault, no
+wire contact at an SRAM edge, and no supply short outside the router's own
+four. What stands between this route and sign-off is timing and slew on
+the extracted routes, the 91 antenna nets, and the clock tree's skew at the
+port registers, which is what the ECO is for.

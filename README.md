@@ -90,8 +90,16 @@ routing to the ECO. The base revision's detailed routing ended round 20 at
 and transform cells, after 3 h 20 min (R23: 4 h 20 min). Its ECO found 91
 nets over the antenna rule and placed 279 diodes, and on the extracted
 routes found no setup miss, 22 hold endpoints and 365 slew violations
-(632 cells touched, 1,313 nets routed again). R24 has no sign-off figure
-yet. Probe P18 repairs slew, capacitance and timing once more after the
+(632 cells touched, 1,313 nets routed again), but its detailed route of
+those nets began again at 53,705 violations, as many as a first route, so
+R24 has no final layout yet. Probe P19 ran `signoff run` on the base
+revision's route without the ECO: the routing and LVS checks find only the
+router's 16 faults (6 of them LVS shorts), with no met4 fault and no wire
+contact at an SRAM edge; IR drop, the grid, equivalence and the other
+structural checks pass; setup at ss misses by 1.064 ns in the zoom
+transform, 2,752 pins exceed the slew limit at ss, 91 nets break the
+antenna rule and the port-register skew at ss is 0.973 ns, all of which
+the ECO should repair. Probe P18 repairs slew, capacitance and timing once more after the
 antenna diodes of the global route (base: setup at ss from -0.523 to
 +0.077 ns, slew violations from 859 to 168, no net over the antenna rule),
 and the flow keeps that repair from commit 479fb79 on, after R24.
