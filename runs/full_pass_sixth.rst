@@ -327,3 +327,8 @@ wire contact at an SRAM edge, and no supply short outside the router's own
 four. What stands between this route and sign-off is timing and slew on
 the extracted routes, the 91 antenna nets, and the clock tree's skew at the
 port registers, which is what the ECO is for.
+
+``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
+flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
+the density of standard cells in blue, most of the logic in the spine
+between the second and third macro rows.
