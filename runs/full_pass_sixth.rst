@@ -317,9 +317,15 @@ routing.
    * - clocks: port-register skew at ss and tt, clock-pin slew at tt
      - 0.973 ns (21 of 108) and 0.544 ns (2); 200.9 ps on 16 pins
      - 0.744 ns (2 of 108); 204.2 ps on 8 pins
-   * - ir, grid, power, parasitics, corners, equiv, rtl, macros, placement, structure, crossings, size, design, bench, coverage, sdc, constrained, exceptions
+   * - drc (the kit's deck)
+     - 5 markers, all m1.2, at the router's faults
+     - 718 markers in 9 rules
+   * - ir, grid, power, parasitics, corners, equiv, rtl, macros, placement, structure, crossings, size, design, bench, coverage, gatesim, mutants, sdc, constrained, exceptions
      - pass
      - pass
+   * - goals
+     - fail: die 5,357,278 um2 against at most 4,710,000
+     - (R17's verdict was SIGNOFF OPEN)
 
 The router's 16 faults are all that the routing and LVS checks find: the
 straps' band and the macro tops on the gcell grid left no met4 fault, no
@@ -327,6 +333,47 @@ wire contact at an SRAM edge, and no supply short outside the router's own
 four. What stands between this route and sign-off is timing and slew on
 the extracted routes, the 91 antenna nets, and the clock tree's skew at the
 port registers, which is what the ECO is for.
+
+P19's verdict is SIGNOFF FAIL: besides the open checks above, ``goals``
+fails on the die area (listed in ``signoff/pending`` as die_area_um2, which
+this check does not take as open), and ``record`` fails since P19 was not
+recorded and its figures differ from R17's in ``runs/signoff.csv`` (setup at
+ss -1.064 against -10.267 ns, wire length 3,374,100 against 3,525,000 um,
+cell area 649,780 against 634,440 um2). Why R17's run gave SIGNOFF OPEN
+with a die of 5,340,945 um2 against the same goal was not looked into.
+
+6. Why the ECO's route starts over
+==================================
+
+Three detailed routes of one round each, on seven threads, on copies of
+R24's base databases, in sessions of their own:
+
+.. list-table:: First router round after reading the routed layout
+   :header-rows: 1
+
+   * - Case
+     - Violations after round 0
+     - Minutes
+   * - B: ``5_route.odb`` read again, fillers removed, nothing changed
+     - 16
+     - 3
+   * - C: as B, then an empty incremental global route (``flow/pre_route.tcl``, ``global_route -start_incremental`` and ``-end_incremental``); the 591,312 guides stay the same
+     - 16
+     - 3
+   * - E: as B, then the wires of the 2,920 nets that have none in the ECO's ``5_4_eco_groute.odb`` destroyed, guides kept, no cell changed
+     - 20,354
+     - 9
+   * - The ECO itself (``5_4_eco_groute.odb``: 632 cells touched, 279 diodes, new guides for the touched nets)
+     - 53,705
+     - 26
+
+So the router does continue a finished route in a new session, and an
+empty incremental global route changes nothing; destroying the wires of a
+few thousand nets spread over the spine costs a fifth of a full first
+round by itself, and the ECO's cell changes and new guides the rest. The
+ECO's database lacks wires on 2,961 nets, where the ECO reported routing
+1,313 again (``FLW-0962``): which of its steps removes the other wires was
+not found.
 
 ``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
