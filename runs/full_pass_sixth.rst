@@ -372,8 +372,36 @@ empty incremental global route changes nothing; destroying the wires of a
 few thousand nets spread over the spine costs a fifth of a full first
 round by itself, and the ECO's cell changes and new guides the rest. The
 ECO's database lacks wires on 2,961 nets, where the ECO reported routing
-1,313 again (``FLW-0962``): which of its steps removes the other wires was
-not found.
+1,313 again (``FLW-0962``). A copy of ``flow/eco.tcl`` that counts the nets
+without wire after each step, run on the same ``5_route.odb`` and
+``5_route.spef`` (the ECO's repair repeated exactly: 279 diodes, 632 cells
+touched), found:
+
+.. list-table:: Nets without wire after each step of the ECO (base revision of R24)
+   :header-rows: 1
+
+   * - Step
+     - Nets without wire
+   * - Routed layout read, fillers removed
+     - 0
+   * - Antenna repair (diodes on 91 nets)
+     - 91
+   * - ``global_route -start_incremental``
+     - 91
+   * - ``repair_design``
+     - 110
+   * - Setup and hold repair (func, then hold in shift)
+     - 132
+   * - Legalization of the touched cells
+     - 132
+   * - The ECO's own ``dbWire_destroy`` on the nets it routes again
+     - 1,313
+   * - ``global_route -end_incremental``
+     - 2,961
+
+The incremental global route thus removes the detailed wires of 1,648 nets
+beyond those that the ECO chose to route again, more than doubling what
+detailed routing must redo. Which nets it takes, and why, was not read.
 
 ``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
