@@ -401,7 +401,13 @@ touched), found:
 
 The incremental global route thus removes the detailed wires of 1,648 nets
 beyond those that the ECO chose to route again, more than doubling what
-detailed routing must redo. Which nets it takes, and why, was not read.
+detailed routing must redo. With the met1 and met2 adjustments set to 0 in
+the ECO's session (the same count, run again), it removed 2,573 - 1,313 =
+1,260 beyond them, so the lack of room on those layers explains only a
+quarter of them. The global router marks a net for rerouting whenever one
+of its cells changes during the incremental session; that the resizer's
+trials which it undoes (its changes are journaled) also mark their nets is
+a likely cause, not yet tested.
 
 ``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
