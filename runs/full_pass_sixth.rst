@@ -405,9 +405,14 @@ detailed routing must redo. With the met1 and met2 adjustments set to 0 in
 the ECO's session (the same count, run again), it removed 2,573 - 1,313 =
 1,260 beyond them, so the lack of room on those layers explains only a
 quarter of them. The global router marks a net for rerouting whenever one
-of its cells changes during the incremental session; that the resizer's
-trials which it undoes (its changes are journaled) also mark their nets is
-a likely cause, not yet tested.
+of its cells changes during the incremental session. That the resizer's
+trials, which it undoes, also mark their nets was tested and ruled out:
+with the incremental session started only after the repairs, ahead of the
+legalization, and each net of the ECO's own list marked by reconnecting
+one of its pins, the route still removed 2,783 - 1,313 = 1,470 nets'
+wires beyond the ECO's. The cause is thus in the legalization of the
+touched cells or in the global router's own incremental rerouting, and was
+not found.
 
 ``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
