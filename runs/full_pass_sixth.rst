@@ -197,43 +197,43 @@ minutes of the round (its own elapsed time), were:
      - 1,472
    * - 11
      - 355 (9)
-     - running
+     - 1,045 (18)
      - 787
    * - 12
      - 283 (6)
-     - running
+     - 771 (26)
      - 722
    * - 13
      - 213 (5)
-     - running
+     - 651 (15)
      - 624
    * - 14
      - 162 (8)
-     - running
+     - 524 (11)
      - 490
    * - 15
      - 140 (9)
-     - running
+     - 488 (19)
      - 412
    * - 16
      - 117 (8)
-     - running
+     - 430 (13)
      - 376
    * - 17
      - 122 (8)
-     - running
+     - 760 (9)
      - 432
    * - 18
      - 65 (4)
-     - running
+     - 255 (8)
      - 338
    * - 19
      - 34 (1)
-     - running
+     - 207 (13)
      - 283
    * - 20
      - 16 (0)
-     - running
+     - 152 (8)
      - 282
 
 The base revision's detailed route took 3 h 20 min (the router's figure,
@@ -246,8 +246,11 @@ met4 fault is left: in R23 the 134 met4 faults at the macro rows' edges
 had stood from round 10 to round 20. From round 10 on, R24's counts lie
 between a third and a twentieth of R23's.
 
-The deep revision's rounds took longer (13 to 27 minutes each up to round
-10) and it was still routing when this record was written.
+The deep revision's detailed route took 5 h 28 min and ended round 20 at
+152 violations (met1 67 shorts and 47 spacing, met2 28 shorts and 9
+spacing, met3 one spacing), at x = 241 to 2,153 um, y = 973 to 1,273 um,
+among the nets of the zoom view's mixer (113 of the named nets), the zoom
+transform (81) and the main transform (68); none on met4.
 
 4. ECO of the base revision
 ===========================

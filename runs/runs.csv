@@ -83,5 +83,5 @@ P17,deep,5_1_grt on R23's tree database (met1 0.45 and met2 0.35; one thread; af
 R24,base,5_1_grt (make signoff from a clean checkout of 494d9e7; straps 5 um short of SRAM pin edges; repair on global routes then antenna diodes; slew violations 859),-0.523,-2.948,-0.074,0,,
 R24,deep,5_1_grt (as base; slew violations 1010),-0.239,-0.245,0.055,0,,
 R24,base,5_2_route rounds 0 to 20 (3 h 20 min),,,,,61707 / 36588 / 33752 / 13677 / 6792 / 4118 / 3009 / 2406 / 1906 / 1393 / 577 / 355 / 283 / 213 / 162 / 140 / 117 / 122 / 65 / 34 / 16 router,
-R24,deep,5_2_route rounds 0 to 11 (still routing when recorded),,,,,65615 / 40640 / 38228 / 16346 / 8799 / 6335 / 4816 / 4148 / 3078 / 2609 / 1632 / 1045 router,
+R24,deep,5_2_route rounds 0 to 20 (5 h 28 min),,,,,65615 / 40640 / 38228 / 16346 / 8799 / 6335 / 4816 / 4148 / 3078 / 2609 / 1632 / 1045 / 771 / 651 / 524 / 488 / 430 / 760 / 255 / 207 / 152 router,
 P18,base,5_1_grt on R24's tree database (repair again after the antenna diodes; slew violations 168; 0 antenna nets),0.077,0,-0.016,0,,

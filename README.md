@@ -87,7 +87,8 @@ bottom edge, where R23's router had left 134 met4 faults between the SRAM
 pins' nets and the straps, and leaves the antenna repair after detailed
 routing to the ECO. The base revision's detailed routing ended round 20 at
 16 violations (R23: 282), all on met1 and met2 among the zoom view's mixer
-and transform cells, after 3 h 20 min (R23: 4 h 20 min). Its ECO found 91
+and transform cells, after 3 h 20 min (R23: 4 h 20 min); the deep
+revision's ended at 152 (none on met4) after 5 h 28 min. The base ECO found 91
 nets over the antenna rule and placed 279 diodes, and on the extracted
 routes found no setup miss, 22 hold endpoints and 365 slew violations
 (632 cells touched, 1,313 nets routed again), but its detailed route of
