@@ -63,8 +63,6 @@ if {$antenna_nets > 0} {
     repair_antennas
 }
 
-source $::env(FLOW_DIR)/pre_route.tcl
-global_route -start_incremental
 
 # Pin swaps and buffer removal move connections between nets that keep their
 # sizes, which the comparison of sizes below would not see. Repair times the
@@ -174,6 +172,23 @@ foreach net [dict values $rerouted] {
     }
 }
 utl::info FLW 962 "ECO reroutes [dict size $rerouted] nets."
+
+# The incremental global route opens only now, after the repair and the
+# legalization, and each net of the list is marked for it by connecting one
+# of its pins again. Opened ahead of them, as before, it also took the
+# detailed wires off 1,648 nets that the ECO had not changed (2,961 nets
+# without wire against the ECO's 1,313, on R24's base route), and the
+# detailed route then began again from 53,705 violations. Opened here, on
+# the same repair, it leaves 1,313 (runs/full_pass_sixth.rst, section 6).
+source $::env(FLOW_DIR)/pre_route.tcl
+global_route -start_incremental
+foreach net [dict values $rerouted] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 
 # Detailed routing starts only from a global route without overflow, so an
 # overflow stops the ECO here.

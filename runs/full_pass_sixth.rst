@@ -415,7 +415,18 @@ legalization, and each net of the ECO's own list marked by reconnecting
 one of its pins, the route still removed 2,783 - 1,313 = 1,470 nets'
 wires beyond the ECO's. The cause is thus in the legalization of the
 touched cells or in the global router's own incremental rerouting, and was
-not found.
+not found. With the incremental session opened only after the legalization
+(the same count again), the route left exactly the ECO's 1,313 nets without
+wire.
+
+``flow/eco.tcl`` now opens the incremental global route there, after the
+repair and the legalization, and marks each net of its list by connecting
+one of its pins again. Run on R24's base route in a session of its own, it
+repeated the ECO's repair exactly (279 diodes, 365 slew violations, 312
+cells resized, 22 hold buffers, 632 cells touched, 1,313 nets), left 1,313
+nets without wire, and the router's first round on its database ended at
+11,675 violations in 4.5 minutes, against 53,705 in 26 minutes for R24's
+ECO.
 
 ``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
