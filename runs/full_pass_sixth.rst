@@ -432,3 +432,25 @@ ECO.
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
 the density of standard cells in blue, most of the logic in the spine
 between the second and third macro rows.
+
+7. Not run
+==========
+
+- R24's ECOs were stopped: the base revision's after its third round
+  (53,705, 37,580 and 33,038 violations, with the ECO script of 494d9e7),
+  the deep revision's as it began, since neither would have ended within
+  the session. So R24 has no final layout, GDS, ``signoff run``, own checks
+  or hand-off views of its own, and ``runs/signoff.csv``, the README's table
+  and ``signoff/pending`` still give runs R17 and R18 (the die and starting
+  utilization: R23, which R24 repeats).
+- P19 is a sign-off of the base revision's route without the ECO, not of
+  the flow's result; it was not recorded.
+- The repair after the antenna diodes (P18) and the ECO's later
+  incremental global route (section 6) have not run in a full pass; the
+  latter was measured through the router's first round only.
+- The deep revision's route was not signed off, and the paths behind its
+  setup miss of 3.545 ns before the repair on the global routes were not
+  read.
+- The clock tree's insertion and skew were read on R24's global routes only
+  (section 1); the port-register skew (0.973 ns at ss) and clock-pin slew
+  (200.9 ps at tt) come from P19.
