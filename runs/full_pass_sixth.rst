@@ -426,7 +426,14 @@ repeated the ECO's repair exactly (279 diodes, 365 slew violations, 312
 cells resized, 22 hold buffers, 632 cells touched, 1,313 nets), left 1,313
 nets without wire, and the router's first round on its database ended at
 11,675 violations in 4.5 minutes, against 53,705 in 26 minutes for R24's
-ECO.
+ECO. The ECO's own detailed route (``flow/eco_route.tcl`` of efe0190, on
+that database, seven threads) then left 11,675 / 2,992 / 2,616 / 1,451 /
+1,023 / 755 / 671 / 398 / 376 violations after its first nine rounds, in
+31 minutes; R24's ECO had left 53,705 / 37,580 / 33,038 after three rounds
+in 58 minutes, and R17's 580 after thirteen. It was still routing when this
+record was written, so its last rounds, its antenna rounds and its result
+are not known; at round 8 it stood far above the 16 violations that
+detailed routing had left before the ECO.
 
 ``runs/zoomraster_base_r24_route.png`` shows P19's final layout (``make -f
 flow/flow.mk flow-picture STAGE=6_final`` on its build): the SRAMs in grey,
