@@ -54,12 +54,18 @@ proc release_no_access_nets {pins} {
 # Detailed route and antenna rounds
 # -----------------------------------------------------------------------------
 
-# The touched nets are routed in one detailed route, bounded at thirteen
-# rounds. Each antenna round then repairs the nets that break the rule on
-# their detailed routes and routes again, until none does or three rounds
-# have run. Each round is a detailed route of its own, which costs nearly as
-# much as the first however few diodes it adds.
-set route_arguments [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 12 -verbose 1]
+# The touched nets are routed in one detailed route, bounded at twenty-one
+# rounds like the flow's own (droute.mk). The router's schedule begins
+# again with every detailed route, and its later rounds are the ones that
+# clear the last faults: on R24's base route the flow's router went from
+# 355 violations after round 11 to 16 after round 20, and the ECO's route
+# still had 376 after its round 9, at about 5 minutes a round, with four
+# rounds left under the former bound of thirteen (runs/full_pass_sixth.rst,
+# sections 3 and 6). The router stops early once none is left. Each
+# antenna round then repairs the nets that break the rule on their detailed
+# routes and routes again, until none does or three rounds have run. Each
+# round is a detailed route of its own.
+set route_arguments [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1]
 set released [release_no_access_nets $no_access_pins]
 detailed_route {*}$route_arguments
 
