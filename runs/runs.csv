@@ -85,3 +85,6 @@ R24,deep,5_1_grt (as base; slew violations 1010),-0.239,-0.245,0.055,0,,
 R24,base,5_2_route rounds 0 to 20 (3 h 20 min),,,,,61707 / 36588 / 33752 / 13677 / 6792 / 4118 / 3009 / 2406 / 1906 / 1393 / 577 / 355 / 283 / 213 / 162 / 140 / 117 / 122 / 65 / 34 / 16 router,
 R24,deep,5_2_route rounds 0 to 20 (5 h 28 min),,,,,65615 / 40640 / 38228 / 16346 / 8799 / 6335 / 4816 / 4148 / 3078 / 2609 / 1632 / 1045 / 771 / 651 / 524 / 488 / 430 / 760 / 255 / 207 / 152 router,
 P18,base,5_1_grt on R24's tree database (repair again after the antenna diodes; slew violations 168; 0 antenna nets),0.077,0,-0.016,0,,
+R25,base,5_1_grt (as P18; slew violations 168; 0 overflow),0.077,0,-0.016,0,,
+R25,deep,5_1_grt (repair after the diodes; slew violations 154; 0 overflow),0.075,0,0.151,0,,
+P20,base,4_cts tree part on R24's placement then a global route (clock leaf groups balanced on the global routes; clk_core skew at ss 1.152 to 0.401 ns),,,,,,

@@ -1,0 +1,116 @@
+..
+   -----------------------------------------------------------------------------
+   full_pass_seventh.rst : run R25 and the clock probes P20
+   -----------------------------------------------------------------------------
+
+=====================================================================
+Run R25: both revisions from a clean checkout, and clock probes P20
+=====================================================================
+
+Run R25 builds both revisions from a fresh clone of commit 6ed488b, with an
+empty build folder: ``make -f flow/flow.mk flow-route`` for each revision,
+the base revision on eight threads (cores 0 to 7), the deep one on six
+(cores 8 to 13), started at 10:41 UTC. Synthesis and the base revision's
+global placement come from a first start of the same clone at 10:31, which
+was stopped in placement to change the thread counts; the stamps of both
+are content hashes, so the second start took them over. Its flow differs
+from run R24's (``runs/full_pass_sixth.rst``) by the repair after the
+antenna diodes on the global routes (probe P18) and the ECO's incremental
+global route opened after the legalization.
+
+1. Global route
+===============
+
+The floorplan, placement and tree are R24's. On the base revision the
+global-route repair report (``5_1_grt_repair.rpt``) equals probe P18's line
+for line: setup at ss +0.077 ns, hold at ff -0.016 ns on 3 endpoints, 168
+slew violations and one capacitance violation after the last antenna round.
+
+.. list-table:: Global route, R25, after the last repair
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Deep
+   * - Setup at ss after the repair following the diodes
+     - +0.078 ns
+     - +0.149 ns
+   * - Setup at ss and hold at ff after the last antenna round
+     - +0.077 ns, -0.016 ns (3 endpoints)
+     - +0.075 ns, +0.151 ns
+
+2. Probe P20: the clock tree on the global routes
+=================================================
+
+P20 runs the flow's tree step on R24's base placement (``3_place.odb``,
+which R25 repeats), in a clone of its own on one thread, with the tree
+builder's options varied, then the tree part of ``flow/post_cts.tcl`` (SRAM
+clock pins, port buffers, upper-level registers, ungated branch and leaf
+delay cells) without timing repair, and measures the tree with ``make
+clock-tree`` at the slow corner, on placement estimates and, where noted,
+after a global route of its own (30 congestion iterations, the flow's layer
+settings).
+
+On R24's routed base layout (probe P19) the tree's upper nets were the
+slowest: ``clknet_2_0_0_clk_core_regs``, driven from (1785, 1286) um, feeds
+leaf buffers from x = 14 um to x = 1906 um, and their inputs had 1.42 to
+1.50 ns of slew at the typical corner. The tree builder places them there:
+written out right after ``clock_tree_synthesis``, the four second-level
+buffers of ``clk_core_regs`` stand at x = 1504 to 1840 um, and
+``clkbuf_2_3_0_clk_core_regs`` at (1504, 192) um drives 17 leaf buffers at
+x = 2541 to 2980 um, y = 975 to 1120 um.
+
+.. list-table:: P20, clk_core at ss (registers and SRAM clock pins)
+   :header-rows: 1
+
+   * - Trial
+     - Tree builder options beyond the flow's
+     - Insertion
+     - Skew (late)
+   * - T0, placement estimate
+     - none (the flow's tree)
+     - 1.406 to 5.095 ns
+     - 0.375 ns
+   * - T1, placement estimate
+     - ``-distance_between_buffers 300 -branching_point_buffers_distance 150``
+     - 1.608 to 6.761 ns
+     - 0.432 ns
+   * - T2, placement estimate
+     - ``-sink_clustering_max_diameter 100 -sink_clustering_size 20 -balance_levels``
+     - 1.428 to 5.121 ns
+     - 0.536 ns
+   * - T3, placement estimate
+     - T1 and T2 together
+     - 1.607 to 6.739 ns
+     - 0.339 ns
+   * - T0, global route
+     - none
+     - 1.896 to 6.380 ns
+     - 1.152 ns
+   * - T7, global route
+     - none; upper tree buffers more than 200 um outside their loads' box
+       moved to their loads' centre (11 buffers)
+     - 2.011 to 7.351 ns
+     - 1.731 ns
+   * - T0 balanced, global route
+     - none; leaf groups balanced again on the global routes
+       (``flow/clock_balance.tcl``)
+     - 1.896 to 6.412 ns
+     - 0.401 ns
+
+``-no_obstruction_aware`` (T5) left the second-level buffers of
+``clk_core_regs`` as far from their leaves. On placement estimates the tree
+stays near the 0.40 ns of skew, but on the global routes the leaf groups
+spread to 1.15 ns; moving the misplaced buffers made it worse. The balance
+on the global routes, a delay cell ahead of each group that is more than
+0.08 ns ahead of the latest, stepped by the remaining gap and settled once
+it overshoots, converged in five passes (67 cells on 68 groups; the
+groups' latest registers 5.700 to 6.364 ns after the first pass, 6.072 to
+6.406 ns after the fifth) and took the skew to 0.401 ns at a latest sink
+of 6.412 ns. It stands on the branch ``clock-balance`` (commit 6681868,
+``flow/clock_balance.tcl`` sourced by ``flow/post_grt.tcl`` before the
+repair), outside the main line until R25 is signed off, since it changes
+the global route that R25's detailed routes start from.
+
+The tree builder's option trials were not routed, and none of them was
+taken. The insertion delay stays far above the project's 2.5 ns.
