@@ -114,3 +114,25 @@ the global route that R25's detailed routes start from.
 
 The tree builder's option trials were not routed, and none of them was
 taken. The insertion delay stays far above the project's 2.5 ns.
+
+3. Probe P21: padding of the sine and twiddle tables
+====================================================
+
+R24's router left all 16 of its last base-revision faults among the cells
+of the zoom view's sine table (``zoom_view/mixer_select.mixer/quarter_table``)
+and twiddle table (``zoom_view/transform/twiddle``), in x = 1745 to 1875 um,
+y = 1044 to 1111 um, and most of the deep revision's 152 among the mixers'
+and transforms' cells. In that window the routed base layout holds 840
+cells at 47.8% utilization, 563 of them the sine table's and 177 the
+twiddle table's small gates; the window around it (x = 1700 to 1920 um,
+y = 1000 to 1150 um) is at 53.2%. So the cells of both tables of both
+views get one site of padding on each side at every legalization
+(``flow/pre_legalize.tcl``, branch ``clock-balance``, commit 883ffe9).
+
+P21 runs the flow's detailed placement step on R25's base placement
+(``3_4_place_resized.odb``) with that padding, on one thread. It reports
+0 padding violations; total displacement 182,224 um against 179,540 um
+without the padding (R25), the same 212.2 um at most; no cell of the sine
+table has a left neighbour abutting it, against 400 of its 840 cells in
+R25. The window above is at 45.7% (813 cells). The padding has not been
+routed: it is for the next full pass, with the clock balance of P20.

@@ -88,3 +88,4 @@ P18,base,5_1_grt on R24's tree database (repair again after the antenna diodes; 
 R25,base,5_1_grt (as P18; slew violations 168; 0 overflow),0.077,0,-0.016,0,,
 R25,deep,5_1_grt (repair after the diodes; slew violations 154; 0 overflow),0.075,0,0.151,0,,
 P20,base,4_cts tree part on R24's placement then a global route (clock leaf groups balanced on the global routes; clk_core skew at ss 1.152 to 0.401 ns),,,,,,
+P21,base,3_5_place_dp on R25's placement (one site of padding on each side of the sine and twiddle tables' cells; displacement 182224 um against 179540 um),,,,,,
