@@ -112,8 +112,39 @@ of 6.412 ns. It stands on the branch ``clock-balance`` (commit 6681868,
 repair), outside the main line until R25 is signed off, since it changes
 the global route that R25's detailed routes start from.
 
+In the flow's own global-route stage (R25's tree, ``4_cts.odb``, one
+thread, clone of the branch), the resizer stopped in the balance's second
+pass with EST-0104 (inconsistent parasitics state), which a session that
+had only read the database had not met, and estimating the parasitics from
+placement and again from the global routes did not help; so the cells are
+inserted in the first pass only, and later passes change their masters in
+the database (commit 2fc04d7). The stage then ran to its end:
+
+.. list-table:: P20 in the global-route stage, base, against R25
+   :header-rows: 1
+
+   * - Item
+     - R25
+     - With the balance
+   * - Leaf groups' latest registers, spread on the global routes
+     - 1.222 ns
+     - 0.529 ns after five passes (64 cells)
+   * - Before repair: hold at ss / ff, hold endpoints below zero
+     - -0.423 / -0.411 ns, 191
+     - +0.145 / -0.180 ns, 51 (after the balance)
+   * - After the stage: setup at ss, hold at ff
+     - +0.077 ns, -0.016 ns (3 endpoints)
+     - +0.155 ns, +0.149 ns
+   * - After the stage: slew and capacitance violations
+     - 168, 1
+     - 141, 1
+   * - clk_core at ss on the stage's global routes (make clock-tree)
+     - 1.937 to 6.602 ns, skew 1.385 ns
+     - 1.937 to 6.764 ns, skew 0.720 ns
+
 The tree builder's option trials were not routed, and none of them was
-taken. The insertion delay stays far above the project's 2.5 ns.
+taken. The insertion delay stays far above the project's 2.5 ns, and the
+skew above its 0.40 ns.
 
 3. Probe P21: padding of the sine and twiddle tables
 ====================================================
