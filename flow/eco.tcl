@@ -180,19 +180,58 @@ utl::info FLW 962 "ECO reroutes [dict size $rerouted] nets."
 # without wire against the ECO's 1,313, on R24's base route), and the
 # detailed route then began again from 53,705 violations. Opened here, on
 # the same repair, it leaves 1,313 (runs/full_pass_sixth.rst, section 6).
+#
+# A net that the repair created is unknown to a session's incremental route
+# that opens after it: in R25's base ECO the nets of its 24 new buffers were
+# left without guides, detailed routing passed over them without a fault,
+# and sign-off found them open. Each such net is made again inside the
+# session, with its pins moved onto the new net, which the incremental
+# route then routes (tried on R25's ECO database: guides for all 24).
 source $::env(FLOW_DIR)/pre_route.tcl
 global_route -start_incremental
+set remade 0
 foreach net [dict values $rerouted] {
+    set name [$net getName]
+    if {![dict exists $size_of $name]} {
+        set copy [odb::dbNet_create $block "${name}_eco_copy"]
+        $copy setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $copy
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $copy
+        }
+        odb::dbNet_destroy $net
+        $copy rename $name
+        incr remade
+        continue
+    }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
         $iterm disconnect
         $iterm connect $net
     }
 }
+utl::info FLW 977 "ECO makes the $remade nets that its repair created again inside the incremental route."
 
 # Detailed routing starts only from a global route without overflow, so an
 # overflow stops the ECO here.
 global_route -end_incremental
+
+# A net of the list that the incremental route left without a guide would be
+# passed over by detailed routing, so the ECO stops on one.
+set unguided {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![llength [$net getGuides]]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    utl::error FLW 978 "ECO: [llength $unguided] nets without wire or guide after the incremental route: [lrange $unguided 0 9]"
+}
 
 # Detailed routing, fill and the closing reports follow in eco_route.tcl, a
 # session of its own, so that a route that stops on a pin without access is
