@@ -39,7 +39,93 @@ slew violations and one capacitance violation after the last antenna round.
      - +0.077 ns, -0.016 ns (3 endpoints)
      - +0.075 ns, +0.151 ns
 
-2. Probe P20: the clock tree on the global routes
+2. Detailed route, ECO and final layout, base revision
+======================================================
+
+Detailed routing of the base revision ran its 21 rounds in 2 h 51 min on
+eight threads (R24: 3 h 20 min on seven) and ended at 33 violations (R24:
+16):
+
+.. list-table:: Router violations after each round, base
+   :header-rows: 1
+
+   * - Run
+     - Rounds 0 to 20
+   * - R25
+     - 55,432 / 36,785 / 33,694 / 13,115 / 6,195 / 4,114 / 2,780 / 2,234 /
+       1,609 / 1,271 / 689 / 356 / 262 / 207 / 156 / 149 / 122 / 122 / 88 /
+       62 / 33
+   * - R24
+     - 61,707 / 36,588 / 33,752 / 13,677 / 6,792 / 4,118 / 3,009 / 2,406 /
+       1,906 / 1,393 / 577 / 355 / 283 / 213 / 162 / 140 / 117 / 122 / 65 /
+       34 / 16
+
+Before the route, the base checkout was brought from 6ed488b to da30e31,
+whose flow differs only in the ECO's route (``flow/eco_route.tcl``, bounded
+at 21 rounds instead of 13) and in the pending list's key for the outline
+goal; the stamps of every stage up to the route stayed equal, so make took
+them over and began at the ECO.
+
+The ECO (``flow/eco.tcl``, 14:04 to 14:07) found 90 nets over the antenna
+rule on the routed layout and placed 278 diodes; on the extracted routes it
+found no setup miss, 314 slew and 5 capacitance violations (267 cells
+resized, 10 buffers) and 17 hold endpoints (14 hold buffers): 569 cells
+touched, 1,102 nets routed again, 121 of them clock nets beside touched
+cells (R24's ECO: 632, 1,313 and 154). Its detailed route (14:07 to 15:11)
+went 8,528 / 2,984 / 2,497 / 1,490 / 1,053 / 881 / 667 / 443 / 284 / 223 /
+80 / 51 / 51 / 2 / 2 / 2 / 0 in 17 rounds; the antenna check then found 9
+nets over the rule, placed 24 diodes and routed again, 403 / 230 / 172 /
+134 / 50 / 38 / 38 / 0 in 8 rounds, after which no net broke the rule and
+the router listed no violation. The ECO's report on its own extraction
+(``5_4_eco_timing.rpt``) has every group met in both modes. The final
+layout (``6_final.odb``, ``6_final.gds``) was written at 15:15.
+
+.. figure:: zoomraster_base_r25_final.png
+
+   Base revision, final layout of R25 (``make -f flow/flow.mk flow-picture
+   STAGE=6_final``). The SRAMs are grey; blue shows the density of
+   standard cells.
+
+``make signoff-revision-base RECORD=1`` then ran ``signoff run`` on that
+layout. It was stopped after 20 minutes, with the DRC deck, the mutants and
+the record still running, once the routing check had found 24 open nets:
+
+- routing and LVS: 24 signal nets open, all of them the nets of the ECO's
+  24 new buffers (``net3750`` to ``net3773``), and no short or spacing
+  fault; parasitics: the same 24 nets without parasitics at every corner.
+- antenna: no net over the rule; slack: every setup, hold, recovery and
+  removal item met at every corner in both modes.
+- electrical: slew over the limit at 736 pins at ss, 37 at tt and 7 at ff.
+  The worst are the inputs of the leaf buffers under
+  ``clkbuf_2_0_0_clk_core_regs`` (2.788 ns at ss), which drives leaves from
+  x = 14 to 1906 um and is one of the two pins over the capacitance limit
+  (1,059 fF against 1,017 fF); of the 519 cell pins in the raw slew report
+  at ss beyond the clock tree, nearly all lie between 0.75 and 0.84 ns.
+- clocks: port-register skew 0.949 ns at ss and 0.588 ns at tt against
+  0.5 ns (21 and 15 of 108 port registers), clock-pin slew at tt 203.85 ps
+  on 16 pins against 150 ps.
+- design, size, structure, equiv, rtl, bench, gatesim, coverage,
+  crossings, placement, grid, macros, corners, power, ir, sdc, constrained
+  and exceptions passed.
+
+The ECO's database before its route (``5_4_eco_groute.odb``) shows the
+cause: those 24 nets had neither wire nor guide, and every other net that
+the ECO routed again kept a guide. The repair creates them before the
+incremental global route opens, and that route does not route a net it
+did not see created; ``grt::add_net_to_route`` inside the session did not
+route them either. Made again inside the session (a new net, the pins
+moved onto it, the old one removed and the name given back), all 24 got
+guides. ``flow/eco.tcl`` does so from commit b2e00aa, and stops with
+FLW-0978 on any net left without wire or guide after the incremental
+route; on R25's first ECO database that check stops with 24 nets.
+
+R25's base ECO was then run again from b2e00aa (its stamps changed, so the
+ECO, the final step and sign-off are redone; the route is kept), and the
+pending list was narrowed to what that run leaves open (commit 15e4400).
+The slew margin of the ECO's repair stays at R25's for this run; a margin
+of 20% is on the branch ``next-run`` (commit 69b338b).
+
+3. Probe P20: the clock tree on the global routes
 =================================================
 
 P20 runs the flow's tree step on R24's base placement (``3_place.odb``,
@@ -107,7 +193,7 @@ on the global routes, a delay cell ahead of each group that is more than
 it overshoots, converged in five passes (67 cells on 68 groups; the
 groups' latest registers 5.700 to 6.364 ns after the first pass, 6.072 to
 6.406 ns after the fifth) and took the skew to 0.401 ns at a latest sink
-of 6.412 ns. It stands on the branch ``clock-balance`` (commit 6681868,
+of 6.412 ns. It stands on the branch ``next-run`` (commit c3220cb,
 ``flow/clock_balance.tcl`` sourced by ``flow/post_grt.tcl`` before the
 repair), outside the main line until R25 is signed off, since it changes
 the global route that R25's detailed routes start from.
@@ -118,7 +204,7 @@ pass with EST-0104 (inconsistent parasitics state), which a session that
 had only read the database had not met, and estimating the parasitics from
 placement and again from the global routes did not help; so the cells are
 inserted in the first pass only, and later passes change their masters in
-the database (commit 2fc04d7). The stage then ran to its end:
+the database (commit 1214093). The stage then ran to its end:
 
 .. list-table:: P20 in the global-route stage, base, against R25
    :header-rows: 1
@@ -146,7 +232,7 @@ The tree builder's option trials were not routed, and none of them was
 taken. The insertion delay stays far above the project's 2.5 ns, and the
 skew above its 0.40 ns.
 
-3. Probe P21: padding of the sine and twiddle tables
+4. Probe P21: padding of the sine and twiddle tables
 ====================================================
 
 R24's router left all 16 of its last base-revision faults among the cells
@@ -158,7 +244,7 @@ cells at 47.8% utilization, 563 of them the sine table's and 177 the
 twiddle table's small gates; the window around it (x = 1700 to 1920 um,
 y = 1000 to 1150 um) is at 53.2%. So the cells of both tables of both
 views get one site of padding on each side at every legalization
-(``flow/pre_legalize.tcl``, branch ``clock-balance``, commit 883ffe9).
+(``flow/pre_legalize.tcl``, branch ``next-run``, commit 4fce4b4).
 
 P21 runs the flow's detailed placement step on R25's base placement
 (``3_4_place_resized.odb``) with that padding, on one thread. It reports

@@ -34,7 +34,7 @@ What stands open, each with its figure in the table and in
   the project's 2.5 ns, and its skew on the global routes 1.15 ns against
   0.40 ns. Probe P20 balances the leaf groups again on the global routes
   (0.40 ns); that step and the tables' padding of probe P21 are on the branch
-  `clock-balance` for the next full pass.
+  `next-run` for the next full pass.
 - Routing, DRC, LVS and antennas of a final layout, and the timing and
   electrical checks on its extracted parasitics, until R25 reaches
   sign-off.
