@@ -125,6 +125,69 @@ pending list was narrowed to what that run leaves open (commit 15e4400).
 The slew margin of the ECO's repair stays at R25's for this run; a margin
 of 20% is on the branch ``next-run`` (commit 69b338b).
 
+The second base ECO (``make -f flow/flow.mk flow-final`` from b2e00aa,
+15:37 to 16:47) repeated the repair (90 antenna nets, 278 diodes, 569
+cells, 1,102 nets) and made its 24 new nets again inside the incremental
+route (FLW-0977), after which no net lacked a guide. Its route went 8,802 /
+3,280 / 2,602 / 1,568 / 1,221 / 953 / 637 / 518 / 375 / 372 / 164 / 91 /
+83 / 65 / 65 / 65 / 3 / 3 / 0 in 19 rounds; the antenna check found 10
+nets, placed 26 diodes and routed again, 595 / 207 / 145 / 72 / 72 / 1 /
+1 / 0, and then found none.
+
+``make signoff-revision-base RECORD=1`` (16:47 to 17:14 for the sign-off
+run, on four jobs; the pending list of commit 15e4400) gave **SIGNOFF
+FAIL** for the base revision: 24 checks passed; failed: slack; open:
+clocks, electrical, rebuilt, goals.
+
+.. list-table:: Sign-off of R25's final base layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, drc, lvs, antenna, parasitics
+     - pass: no router violation, no DRC marker, no LVS fault, no net over
+       the antenna rule, every loaded net extracted
+   * - slack
+     - fail: setup at ss -0.617 ns, 7 endpoints (3.212 ns in all), from the
+       input ``plane_tready`` to ``plane_readout/plane_tdata[20]``; tt
+       +2.651 ns, ff +2.767 ns; shift at ss +17.466 ns; hold +0.501 /
+       +0.150 / +0.074 ns at ss / tt / ff in both modes; recovery and
+       removal met. The port's budget counts from the mean clock arrival
+       (the reference register at 6.03 ns at ss), while the capturing
+       register on the ungated tree is clocked at 5.06 ns; the path also
+       crosses the ECO's slew buffer ``load_slew3754`` (0.66 ns), whose net
+       the first ECO had left open
+   * - clocks
+     - open: port-register skew of clk_core 0.958 ns at ss and 0.594 ns at
+       tt (21 and 15 of 108), 0.331 ns at ff; clock-pin slew at tt 203.91 ps
+       on 16 of 7,836 pins
+   * - electrical
+     - open: slew over 0.75 ns at 750 pins at ss, 37 at tt, 7 at ff (worst
+       2.791 ns at ss at ``clkbuf_leaf_0_clk_core_regs/A``); capacitance
+       over at 2 pins at ss (``clkbuf_2_0_0_clk_core_regs/X`` 1,060 fF
+       against 1,017 fF, an SRAM output 29.78 fF against 27.56 fF)
+   * - goals
+     - open: die area 5,357,278 um2 against 4,710,000 um2 (now matched by
+       the pending row); the throughput goals met
+   * - rebuilt
+     - open: no committed hand-off views of the base revision yet
+   * - the rest
+     - pass: design, size (65,063 cells), structure, equiv, rtl, bench,
+       gatesim, coverage (99.4% / 98.9%), mutants, crossings, placement,
+       grid, macros, corners, power (195.91 mW), ir (0.89%), sdc,
+       constrained, exceptions
+
+The project's own checks on that layout (``signoff-own-base``): final
+utilization 37.36%; clk_core at ss with sign-off's parasitics 1.985 to
+7.120 ns, skew 1.765 ns over registers and SRAM pins (pclk 1.068 to
+1.222 ns, 0.042 ns). Wire length 3,379,148 um, 583,871 vias.
+
+R25's deep revision ended its detailed route at 200 violations after
+round 20 (4 h 47 min on six threads); its ECO from b2e00aa found 88 nets
+over the antenna rule, touched 736 cells, routed 1,528 nets again and made
+183 new nets again inside the incremental route; its route was running at
+the end of the session.
+
 3. Probe P20: the clock tree on the global routes
 =================================================
 

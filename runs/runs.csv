@@ -92,3 +92,4 @@ P21,base,3_5_place_dp on R25's placement (one site of padding on each side of th
 R25,base,5_2_route rounds 0 to 20 (2 h 51 min; 8 threads),,,,,55432 / 36785 / 33694 / 13115 / 6195 / 4114 / 2780 / 2234 / 1609 / 1271 / 689 / 356 / 262 / 207 / 156 / 149 / 122 / 122 / 88 / 62 / 33 router,
 R25,deep,5_2_route rounds 0 to 20 (4 h 47 min; 6 threads),,,,,57891 / 39869 / 37429 / 17457 / 10389 / 7428 / 5717 / 4331 / 3431 / 3151 / 1695 / 1208 / 828 / 715 / 517 / 439 / 359 / 359 / 230 / 204 / 200 router,
 R25,base,5_4_eco first (6ed488b flow with the 21-round ECO route; 90 antenna nets and 278 diodes; 569 cells touched; 1102 nets routed again; 24 new nets left without guides),,,,,8528 / 2984 / 2497 / 1490 / 1053 / 881 / 667 / 443 / 284 / 223 / 80 / 51 / 51 / 2 / 2 / 2 / 0 then 9 antenna nets and 403 / 230 / 172 / 134 / 50 / 38 / 38 / 0 router,
+R25,base,6_final (second ECO from b2e00aa; signoff SIGNOFF FAIL on slack only; routing DRC LVS antenna clean),-0.617,-3.212,0.074,0,0,654329

@@ -9,35 +9,46 @@ selector that feeds 8-bit saturating counters. It is a flat sky130hd block with
 ten 512 x 32 SRAMs at 83.33 MHz, in an L-shaped outline, delivered in two
 revisions (`base` and `deep`) from one netlist.
 
-![Routed base revision](runs/zoomraster_base_routed.png)
+![Final base revision](runs/zoomraster_base_r25_final.png)
 
-*Base revision after routing and the ECO (run R17). The SRAMs are grey, and
-blue shows the density of standard cells. The notch is at the north-east
-corner. `runs/zoomraster_deep_routed.png` shows the deep revision.*
+*Base revision, final layout of run R25 (commit b2e00aa for the ECO and the
+final step). The SRAMs are grey, and blue shows the density of standard
+cells. The notch is at the north-east corner.*
 
-**The design is not signed off.** The last `signoff run` of both
-revisions on a final layout is run R17's (`runs/full_pass_third.rst`): SIGNOFF
-OPEN for both, with every miss on `signoff/pending` with its figure, and the
-table below gives its figures where no later run measured one. Run R25
-(`runs/full_pass_seventh.rst`) builds both revisions again from a clean
-checkout of 6ed488b; its figures replace R17's as its stages end. The runs
-from R17 to R24 are summed up in `runs/history.rst`.
+**The design is not signed off.** Run R25 (`runs/full_pass_seventh.rst`)
+built both revisions from a clean checkout of 6ed488b to detailed routing,
+and the base revision through the ECO (commit b2e00aa), the final step and
+`signoff run`: **SIGNOFF FAIL** for the base revision, on one check, slack
+(setup at ss -0.617 ns on 7 paths from the input `plane_tready`), with
+clocks, electrical, the die goal and the committed views open. Routing,
+DRC, LVS, antennas, parasitics, IR drop, equivalence, the bench, gate-level
+simulation and mutants pass on that layout. The deep revision's detailed
+route ended at 200 router violations, and its ECO was running at the end
+of the session; its last signed-off layout is still R17's (SIGNOFF OPEN,
+`runs/full_pass_third.rst`). The runs from R17 to R24 are summed up in
+`runs/history.rst`.
 
 What stands open, each with its figure in the table and in
 `signoff/pending`:
 
+- The clock tree: clk_core's insertion delay at ss is 1.985 to 7.120 ns
+  against the project's 2.5 ns, and its skew 1.765 ns against 0.40 ns. It
+  causes the base revision's setup miss (the port budget counts from the
+  mean clock arrival, 5.71 ns at ss, and the capturing registers are
+  clocked at 5.06 ns), its port-register skew (0.958 ns at ss against
+  0.5 ns), its clock-pin slew (203.91 ps at tt against 150 ps) and its
+  worst slews (2.791 ns at ss at the leaf buffers under a second-level
+  buffer that the tree builder placed up to 1.9 mm from its leaves).
+  Probe P20 balances the leaf groups again on the global routes (skew at
+  the end of the global-route stage 0.720 ns against 1.385 ns); that step,
+  the tables' padding of probe P21 and a slew margin in the ECO are on the
+  branch `next-run` for the next full pass.
 - The starting utilization and the die: the ten SRAMs block met1 to met4
   over 71% of the core, and no outline at the specified 42% routed globally
   (runs P6 to P13), so the spine outline starts at 27.64% (base) and 29.48%
   (deep), on a die of 5,357,278 um2 against the goal of 4,710,000 um2.
-- The clock tree: clk_core's insertion delay at ss is about 6.4 ns against
-  the project's 2.5 ns, and its skew on the global routes 1.15 ns against
-  0.40 ns. Probe P20 balances the leaf groups again on the global routes
-  (0.40 ns); that step and the tables' padding of probe P21 are on the branch
-  `next-run` for the next full pass.
-- Routing, DRC, LVS and antennas of a final layout, and the timing and
-  electrical checks on its extracted parasitics, until R25 reaches
-  sign-off.
+- The deep revision's final layout and sign-off, and the hand-off views
+  and release 1.0, which wait for both revisions.
 
 The RTL is frozen at commit 0bbb1b5; its three later changes are recorded
 in `runs/` (`rtl_log_row_quotient.rst`, `rtl_view_busy_register.rst`,
@@ -50,29 +61,30 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed and extracted | 0 or more | base ss -10.267 ns (main view clock-gate enable, 21 endpoints), tt +0.025 ns, ff +2.502 ns; deep ss -17.234 ns (98 endpoints), tt -3.531 ns, ff +2.612 ns | R17, signoff |
-| Setup, shift | 0 or more | base ss +16.893 ns, deep ss +9.926 ns | R17, signoff |
-| Hold at ss, tt and ff, both modes | 0 or more | base +0.223 / +0.024 / -0.008 ns; deep +0.329 / +0.119 / +0.033 ns | R17, signoff |
-| Recovery at ss | 0 or more | base -1.457 ns (core reset leaf net); deep +2.417 ns | R17, signoff |
+| Setup, func, routed and extracted | 0 or more | base ss -0.617 ns (7 endpoints, from the input plane_tready), tt +2.651 ns, ff +2.767 ns (R25); deep ss -17.234 ns (98 endpoints), tt -3.531 ns, ff +2.612 ns (R17) | R25 and R17, signoff |
+| Setup, shift | 0 or more | base ss +17.466 ns (R25); deep ss +9.926 ns (R17) | R25 and R17, signoff |
+| Hold at ss, tt and ff, both modes | 0 or more | base +0.501 / +0.150 / +0.074 ns (R25); deep +0.329 / +0.119 / +0.033 ns (R17) | R25 and R17, signoff |
+| Recovery and removal | 0 or more | base recovery at ss +3.974 ns, removal at ff +0.359 ns (R25); deep recovery at ss +2.417 ns (R17) | R25 and R17, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 27.64%, deep 29.48%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | R23 floorplan; P6, P7, P13 |
-| Final utilization (cells over the core less macros) | at most 70% | base 36.57%, deep 39.14% | R17, make utilization |
-| Cells | 38,000 planned, 76,000 ceiling | 66,948 synthesized, 76,820 (base) and 76,140 (deep) placed with taps, tree and repair | R17, signoff size |
+| Final utilization (cells over the core less macros) | at most 70% | base 37.36% (R25); deep 39.14% (R17) | R25 and R17, make utilization |
+| Cells | 38,000 planned, 76,000 ceiling | 67,237 synthesized (65,063 logic cells, buffers and ties aside); 79,278 placed in the base revision with taps, tree and repair | R25, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
-| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass | R17, signoff |
+| Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass (R25 base, R17 both) | R25 and R17, signoff |
 | Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains, 7,812 flops, shift their full length in both final netlists | R17, make scan-flush |
 | No unknown control output after reset | | passes on the RTL and both final netlists | R17, make xcheck |
-| Line and branch coverage | 90% | 99.5% and 98.7% | R17, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (R17); 28 of 30, 20 of 20 on the RTL of runs S3 and S4 | signoff mutants |
-| Gate-level bench, synthesized and final netlists | pass | pass | R17, signoff gatesim |
-| Equivalence of the final netlist | proved | proved for both revisions | R17, signoff equiv and rtl |
+| Line and branch coverage | 90% | 99.4% and 98.9% | R25, signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 93.3% of the mutants and 100% of the control mutants (R25); 28 of 30, 20 of 20 on the RTL of runs S3 and S4 | signoff mutants |
+| Gate-level bench, synthesized and final netlists | pass | pass (R25 base; R17 both revisions) | R25 and R17, signoff gatesim |
+| Equivalence of the final netlist | proved | proved (R25 base; R17 both revisions) | R25 and R17, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
-| Routing on met1 to met4 | clean | base 561 violations, deep 1,941; 0 open nets | R17, signoff routing |
-| DRC, LVS | clean | base 718 DRC markers, 9 shorts (one joins VPWR and VGND), 2,296 wire contacts at SRAM edges; deep 1,938, 18 shorts (one joins VPWR and VGND), 7,888 | R17, signoff |
-| Antennas | clean | base 108 nets, deep 127, on nets that the ECO rerouted | R17, signoff |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.738 to 6.336 ns, skew 1.221 ns; deep 2.149 to 6.515 ns, skew 0.937 ns, over registers and SRAM pins | R17, make clock-tree |
-| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.744 ns at ss, 204.2 ps at tt on 8 pins; deep 0.248 ns, 131.1 ps | R17, signoff clocks |
-| Static IR drop | 3% per rail | VPWR 0.82%, VGND 0.89% in both | R17, signoff ir |
+| Routing on met1 to met4 | clean | base clean, 0 open nets (R25); deep 1,941 violations (R17; R25's route before its ECO: 200) | R25 and R17, signoff routing |
+| DRC, LVS | clean | base clean in both (R25); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R25 and R17, signoff |
+| Antennas | clean | base clean (R25); deep 127 nets (R17) | R25 and R17, signoff |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.985 to 7.120 ns, skew 1.765 ns over registers and SRAM pins (R25); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R25 and R17, make clock-tree |
+| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.958 ns at ss, 0.594 ns at tt, 203.91 ps at tt on 16 pins (R25); deep 0.248 ns, 131.1 ps (R17) | R25 and R17, signoff clocks |
+| Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 750 pins at ss, 37 at tt, 7 at ff (worst 2.791 ns at ss, at clock leaf buffers), capacitance over at 2 pins at ss (R25); deep 3,140 and 34 pins (R17) | R25 and R17, signoff electrical |
+| Static IR drop | 3% per rail | base 0.89% (16.1 mV, R25); VPWR 0.82%, VGND 0.89% in both revisions (R17) | R25 and R17, signoff ir |
 | Die bounding box | at most 4,710,000 um2 | 3002.42 x 1784.32 um, 5,357,278 um2 (R17: 3002.42 x 1778.88 um) | R23 floorplan |
 | Global-route overflow after the tree and repair | 0 | 0 in both revisions | R23 |
 
