@@ -177,10 +177,21 @@ clocks, electrical, rebuilt, goals.
        grid, macros, corners, power (195.91 mW), ir (0.89%), sdc,
        constrained, exceptions
 
+With the setup miss listed in ``signoff/pending`` (commit ac08fbe), a
+second ``signoff run`` on the same layout and clone (17:14 to 17:38, four
+jobs, output folder of its own, without ``--record``) gave **SIGNOFF OPEN**:
+25 checks passed, record among them; open: slack, clocks, electrical,
+rebuilt, goals.
+
 The project's own checks on that layout (``signoff-own-base``): final
 utilization 37.36%; clk_core at ss with sign-off's parasitics 1.985 to
 7.120 ns, skew 1.765 ns over registers and SRAM pins (pclk 1.068 to
-1.222 ns, 0.042 ns). Wire length 3,379,148 um, 583,871 vias.
+1.222 ns, 0.042 ns); scan flush: 8 chains shift their full length (7,836
+flops, 2,188 shift cycles). Wire length 3,379,148 um, 583,871 vias. ``make
+handoff REVISION=base`` then wrote the base revision's views, and their
+checks passed (LEF class, pins, outline, obstructions, notch pins; Liberty
+of three corners read with every port); they are not committed, since the
+release waits for the deep revision.
 
 R25's deep revision ended its detailed route at 200 violations after
 round 20 (4 h 47 min on six threads); its ECO from b2e00aa found 88 nets

@@ -20,7 +20,10 @@ built both revisions from a clean checkout of 6ed488b to detailed routing,
 and the base revision through the ECO (commit b2e00aa), the final step and
 `signoff run`: **SIGNOFF FAIL** for the base revision, on one check, slack
 (setup at ss -0.617 ns on 7 paths from the input `plane_tready`), with
-clocks, electrical, the die goal and the committed views open. Routing,
+clocks, electrical, the die goal and the committed views open. With that
+miss listed in `signoff/pending`, a second `signoff run` on the same layout
+gives **SIGNOFF OPEN** (25 checks passed; open: slack, clocks, electrical,
+rebuilt, goals). Routing,
 DRC, LVS, antennas, parasitics, IR drop, equivalence, the bench, gate-level
 simulation and mutants pass on that layout. The deep revision's detailed
 route ended at 200 router violations, and its ECO was running at the end
@@ -71,7 +74,7 @@ Each figure names the run that made it (records in `runs/`).
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
 | Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass (R25 base, R17 both) | R25 and R17, signoff |
-| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains, 7,812 flops, shift their full length in both final netlists | R17, make scan-flush |
+| Scan | 8 chains, 7 clk_core and 1 pclk | 8 chains shift their full length: 7,836 flops in R25's final base netlist (R17: 7,812 in both revisions) | R25 and R17, make scan-flush |
 | No unknown control output after reset | | passes on the RTL and both final netlists | R17, make xcheck |
 | Line and branch coverage | 90% | 99.4% and 98.9% | R25, signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 93.3% of the mutants and 100% of the control mutants (R25); 28 of 30, 20 of 20 on the RTL of runs S3 and S4 | signoff mutants |
