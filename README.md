@@ -23,9 +23,9 @@ and the base revision through the ECO (commit b2e00aa), the final step and
 clocks, electrical, the die goal and the committed views open. With that
 miss listed in `signoff/pending`, a second `signoff run` on the same layout
 gives **SIGNOFF OPEN** (25 checks passed; open: slack, clocks, electrical,
-rebuilt, goals). Routing,
-DRC, LVS, antennas, parasitics, IR drop, equivalence, the bench, gate-level
-simulation and mutants pass on that layout. The deep revision's detailed
+rebuilt, goals). Routing, DRC, LVS, antennas, parasitics, IR drop,
+equivalence, the bench, gate-level simulation and mutants pass on that
+layout. The deep revision's detailed
 route ended at 200 router violations, and its ECO was running at the end
 of the session; its last signed-off layout is still R17's (SIGNOFF OPEN,
 `runs/full_pass_third.rst`). The runs from R17 to R24 are summed up in
