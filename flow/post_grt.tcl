@@ -32,6 +32,14 @@ estimate_parasitics -global_routing
 report_repair "global route, before repair" $repair_report
 set start [clock seconds]
 
+# -----------------------------------------------------------------------------
+# Clock leaf groups balanced on the global routes
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/clock_procs.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+report_repair "after the clock balance, [expr {[clock seconds] - $start}] s" $repair_report
+
 repair_design_helper
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl

@@ -1,0 +1,89 @@
+# -----------------------------------------------------------------------------
+# clock_balance.tcl : leaf groups balanced again on the global routes
+# -----------------------------------------------------------------------------
+
+# The tree step balances the leaf groups of each clock on wire estimates
+# from placement, and on the global routes the groups spread again: on
+# R24's placement, with the flow's tree, the registers and SRAM pins of
+# clk_core spread by 0.34 ns at the slow corner on the placement estimates
+# and by 1.15 ns on the global routes (probe P20). Here each group whose
+# latest register is more than the tolerance ahead of the clock's latest
+# gets a delay cell of its own ahead of its head buffer, on the global
+# routes' parasitics. A cell short of the target steps up the ladder by the
+# gap, and one that overshoots steps down once and stays, as at the tree
+# step, so that no cell swings between two steps. The cells are legalized
+# and their nets routed after each pass. In P20 this took the spread to
+# 0.40 ns in five passes (67 cells on 68 groups) and the latest sink from
+# 6.38 to 6.41 ns. Needs clock_procs.tcl and the global routes; a trunk's
+# clocks are left to the tree step's region balancing.
+
+set balance_tolerance 0.08
+set balance_passes    8
+
+proc reroute_clock_changes {} {
+    global_route -start_incremental
+    source $::env(FLOW_DIR)/pre_legalize.tcl
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+if {$::env(CLOCK_TRUNK)} {
+    utl::info FLW 975 "Clock balance on the global routes left out: the trunk's regions are balanced at the tree step."
+    return
+}
+
+# insert_buffer places its cell by the detailed placer's grid, which a
+# session builds with its first legalization: without one it stopped with a
+# floating-point exception. That first legalization moves nothing on a legal
+# layout.
+reroute_clock_changes
+
+foreach clock [all_clocks] {
+    set groups [leaf_groups $clock]
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    set latest  [lmap head [dict keys $groups] {latest_arrival [dict get $groups $head]}]
+    set target  [tcl::mathfunc::max {*}$latest]
+    set before  [expr {$target - [tcl::mathfunc::min {*}$latest]}]
+    set added   {}
+    for {set pass 0} {$pass < $balance_passes} {incr pass} {
+        set changed 0
+        dict for {head registers} $groups {
+            set gap [expr {$target - [latest_arrival $registers]}]
+            if {[dict exists $added $head]} {
+                lassign [dict get $added $head] cell step settled
+                if {!$settled && $gap > $balance_tolerance && $step < [llength $::delay_ladder] - 1} {
+                    set wanted [expr {[lindex $::delay_ladder_delays $step] + $gap}]
+                    incr step
+                    while {$step < [llength $::delay_ladder] - 1 && [lindex $::delay_ladder_delays [expr {$step + 1}]] <= $wanted} {
+                        incr step
+                    }
+                } elseif {$gap < -0.03 && $step > 0} {
+                    incr step -1
+                    set settled 1
+                } else {
+                    continue
+                }
+                replace_cell $cell [lindex $::delay_ladder $step]
+                dict set added $head [list $cell $step $settled]
+                incr changed
+            } elseif {$gap > $balance_tolerance} {
+                dict set added $head [concat [insert_delay_cell $head $gap $::delay_ladder $::delay_ladder_delays clock_route_delay] 0]
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        reroute_clock_changes
+        set latest [lmap head [dict keys $groups] {latest_arrival [dict get $groups $head]}]
+        utl::info FLW 976 [format "%s pass %d: %d changes, latest registers of the groups %.3f to %.3f ns." \
+            [get_full_name $clock] $pass $changed [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest]]
+    }
+    set latest [lmap head [dict keys $groups] {latest_arrival [dict get $groups $head]}]
+    utl::info FLW 974 [format "%s on the global routes: %d delay cells on %d leaf groups, whose latest registers spread %.3f ns before and %.3f ns after." \
+        [get_full_name $clock] [dict size $added] [dict size $groups] $before \
+        [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$latest]}]]
+}

@@ -1,0 +1,126 @@
+# -----------------------------------------------------------------------------
+# clock_procs.tcl : clock tree walks and delay cells, for post_cts.tcl and
+# clock_balance.tcl
+# -----------------------------------------------------------------------------
+
+proc is_buffer {cell} {
+    set library [get_lib_cells -quiet -of_objects $cell]
+    return [expr {$library ni {"" NULL} && [get_property $library is_buffer]}]
+}
+
+proc output_net {cell} {
+    return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Dummy loads of the tree builder are buffers with the output left open.
+proc feeds_buffer {pin} {
+    set cell [get_cells -of_objects $pin]
+    return [expr {[is_buffer $cell] && [output_net $cell] ni {"" NULL}}]
+}
+
+proc driver_cell {net} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $driver] ? [get_cells -of_objects $driver] : ""}]
+}
+
+# Nets of the tree below a net, each with the register clock pins on it.
+# With gates set, the walk goes through clock gates and records each
+# branch under the gate's name ("" ahead of every gate).
+proc clock_tree_nets {net {through_gates 0} {branch ""}} {
+    set result {}
+    set queue  [list [list $net $branch]]
+    set seen   {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net branch
+        set queue [lrange $queue 1 end]
+        set name  [get_full_name $net]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set registers {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell  [get_cells -of_objects $pin]
+            set gated [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]
+            if {[is_buffer $cell]} {
+                set next [output_net $cell]
+                if {$next ni {"" NULL}} {
+                    lappend queue [list $next $branch]
+                }
+            } elseif {$through_gates && [llength $gated]} {
+                lappend queue [list [get_nets -of_objects $gated] [get_full_name $cell]]
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend registers $pin
+            }
+        }
+        lappend result [list $net $branch $registers]
+    }
+    return $result
+}
+
+proc latest_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc median_arrival {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Puts the ladder's cell for a gap ahead of a buffer, on the buffer's own
+# place, and returns the new cell and its step: the last step whose delay the
+# gap reaches, counted from the second.
+proc insert_delay_cell {head gap ladder delays name} {
+    set step 0
+    foreach delay [lrange $delays 1 end] {
+        if {$gap >= $delay} {
+            incr step
+        }
+    }
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set input [get_pins -of_objects [get_cells $head] -filter "direction == input"]
+    lassign [[sta::sta_to_db_inst [get_cells $head]] getLocation] x y
+    insert_buffer -load_pins $input -buffer_cell [lindex $ladder $step] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+    return [list [driver_cell [get_nets -of_objects $input]] $step]
+}
+
+# Delay cells for a gap ahead of a tree buffer, with their delays at the
+# slow corner.
+set ::delay_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+                    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+                    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set ::delay_ladder_delays {0.20 0.25 0.30 0.35 0.50 0.60 0.75 1.00}
+
+# Leaf groups of a clock: the head buffer of each group, with the register
+# clock pins behind it. A group is the parent net when it drives only leaf
+# buffers, else the single leaf.
+proc leaf_groups {clock} {
+    set block [ord::get_db_block]
+    set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
+    set leaves {}
+    foreach entry [clock_tree_nets $root 1] {
+        lassign $entry net branch registers
+        set driver [driver_cell $net]
+        if {[llength $registers] && $driver ne "" && [is_buffer $driver]} {
+            dict set leaves [get_full_name $net] $registers
+        }
+    }
+    set groups {}
+    dict for {name registers} $leaves {
+        set leaf_buffer   [driver_cell [get_nets $name]]
+        set parent        [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction == input"]]
+        set parent_buffer [driver_cell $parent]
+        set whole [expr {$parent_buffer ne "" && [is_buffer $parent_buffer]}]
+        foreach pin [get_pins -quiet -of_objects $parent -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[is_buffer $cell] && [output_net $cell] ni {"" NULL}
+                && ![dict exists $leaves [get_full_name [output_net $cell]]]} {
+                set whole 0
+            }
+        }
+        set head [expr {$whole ? $parent_buffer : $leaf_buffer}]
+        dict lappend groups [get_full_name $head] {*}$registers
+    }
+    return $groups
+}
