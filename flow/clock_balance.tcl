@@ -20,11 +20,18 @@
 set balance_tolerance 0.08
 set balance_passes    8
 
+# After an incremental route the resizer refuses the global routes'
+# parasitics (EST-0104, inconsistent parasitics state) until they are
+# estimated from placement once and then from the global routes again, as
+# in post_grt.tcl: the flow's global-route stage stopped so in the second
+# pass of probe P20, where a session that had only read the database did
+# not.
 proc reroute_clock_changes {} {
     global_route -start_incremental
     source $::env(FLOW_DIR)/pre_legalize.tcl
     detailed_placement
     global_route -end_incremental
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
 
