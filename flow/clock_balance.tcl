@@ -9,23 +9,30 @@
 # and by 1.15 ns on the global routes (probe P20). Here each group whose
 # latest register is more than the tolerance ahead of the clock's latest
 # gets a delay cell of its own ahead of its head buffer, on the global
-# routes' parasitics. A cell short of the target steps up the ladder by the
+# routes' parasitics, in the first pass. A cell short of the target steps up the ladder by the
 # gap, and one that overshoots steps down once and stays, as at the tree
 # step, so that no cell swings between two steps. The cells are legalized
 # and their nets routed after each pass. In P20 this took the spread to
 # 0.40 ns in five passes (67 cells on 68 groups) and the latest sink from
-# 6.38 to 6.41 ns. Needs clock_procs.tcl and the global routes; a trunk's
+# 6.38 to 6.41 ns, on a global route without the repair. In the flow's
+# global-route stage on R25's tree (P20), the groups' latest registers
+# spread 1.222 ns before and 0.529 ns after five passes (64 cells), hold
+# endpoints before the repair fell from 191 to 51, and after the whole
+# stage clk_core's skew at ss was 0.720 ns (R25: 1.385 ns), with setup at
+# ss +0.155 ns and hold at ff +0.149 ns (R25: +0.077 and -0.016 ns). Needs clock_procs.tcl and the global routes; a trunk's
 # clocks are left to the tree step's region balancing.
 
 set balance_tolerance 0.08
 set balance_passes    8
 
-# After an incremental route the resizer refuses the global routes'
-# parasitics (EST-0104, inconsistent parasitics state) until they are
-# estimated from placement once and then from the global routes again, as
-# in post_grt.tcl: the flow's global-route stage stopped so in the second
-# pass of probe P20, where a session that had only read the database did
-# not.
+# After an incremental route the resizer refuses to change a cell
+# (EST-0104, inconsistent parasitics state): the flow's global-route stage
+# stopped so in the second pass of probe P20, where a session that had only
+# read the database did not, and estimating the parasitics from placement
+# and then from the global routes again, which serves the repair in
+# post_grt.tcl, did not help. So the cells are inserted in the first pass
+# only, by the resizer, and later passes change their masters in the
+# database, which all the ladder's cells share pins with (A and X).
 proc reroute_clock_changes {} {
     global_route -start_incremental
     source $::env(FLOW_DIR)/pre_legalize.tcl
@@ -73,10 +80,10 @@ foreach clock [all_clocks] {
                 } else {
                     continue
                 }
-                replace_cell $cell [lindex $::delay_ladder $step]
+                [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [lindex $::delay_ladder $step]]
                 dict set added $head [list $cell $step $settled]
                 incr changed
-            } elseif {$gap > $balance_tolerance} {
+            } elseif {$pass == 0 && $gap > $balance_tolerance} {
                 dict set added $head [concat [insert_delay_cell $head $gap $::delay_ladder $::delay_ladder_delays clock_route_delay] 0]
                 incr changed
             }
