@@ -67,8 +67,13 @@ if {$antenna_nets > 0} {
 # Pin swaps and buffer removal move connections between nets that keep their
 # sizes, which the comparison of sizes below would not see. Repair times the
 # nets that it changes without wires (EST-0027) and the others by the SPEF,
-# so its figures are checked by the extraction at the end.
-repair_design
+# so its figures are checked by the extraction at the end. Sign-off's
+# extraction reads more than the flow's: after R25's first base ECO, which
+# repaired slew without a margin, sign-off found 519 cell pins over the
+# 0.75 ns limit at ss, nearly all within 12% of it (0.75 to 0.84 ns) and
+# the rest on the clock tree, so slew and capacitance are repaired with a
+# margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -skip_pin_swap -skip_buffer_removal -hold_margin 0.05
 
