@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/eco_views.tcl
-read_db $results/5_route.odb
+read_db $results/$eco_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
@@ -27,10 +27,10 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clk
 # Extraction reorders the wires of the database, which detailed routing then
 # rejects (DRT-1010), so the routed layout is extracted in a session of its
 # own beforehand, and this one extracts only after its database is written.
-set timing_report $reports/5_4_eco_timing.rpt
+set timing_report $reports/${eco_stage}_timing.rpt
 file delete -force $timing_report
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_route.spef
+    read_spef -corner $corner $results/$eco_source.spef
 }
 report_slack "flow constraints (func, scan controls free), before the ECO" $timing_report
 
@@ -57,7 +57,7 @@ remove_fillers
 # new cells, so their nets are routed again below with the rest. Tie cells
 # keep their padding while the diodes are legalized (pre_legalize.tcl).
 source $::env(FLOW_DIR)/pre_legalize.tcl
-set antenna_nets [check_antennas -report_file $reports/5_4_eco_antennas_before.log]
+set antenna_nets [check_antennas -report_file $reports/${eco_stage}_antennas_before.log]
 utl::info FLW 970 "ECO: $antenna_nets nets over the antenna rule on the routed layout."
 if {$antenna_nets > 0} {
     repair_antennas
@@ -241,4 +241,4 @@ if {[llength $unguided]} {
 # Detailed routing, fill and the closing reports follow in eco_route.tcl, a
 # session of its own, so that a route that stops on a pin without access is
 # run again from here.
-write_db $results/5_4_eco_groute.odb
+write_db $results/${eco_stage}_groute.odb

@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 # Reads the database that eco.tcl leaves after repair, legalization and
 # global routing. A pin that lost its access point stops detailed routing
-# with DRT-1231; flow.mk then lists it in 5_4_eco_no_access.txt and runs
+# with DRT-1231; flow.mk then lists it in the stage's no_access file and runs
 # this script again, which routes that pin's net again as well.
 
 source $::env(FLOW_DIR)/eco_views.tcl
-read_db $results/5_4_eco_groute.odb
+read_db $results/${eco_stage}_groute.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # Pins that lost their access point in an earlier attempt
 # -----------------------------------------------------------------------------
 
-set no_access_file $results/5_4_eco_no_access.txt
+set no_access_file $results/${eco_stage}_no_access.txt
 set no_access_pins {}
 if {[file exists $no_access_file]} {
     set stream [open $no_access_file]
@@ -65,7 +65,7 @@ proc release_no_access_nets {pins} {
 # antenna round then repairs the nets that break the rule on their detailed
 # routes and routes again, until none does or three rounds have run. Each
 # round is a detailed route of its own.
-set route_arguments [list -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1]
+set route_arguments [list -output_drc $reports/${eco_stage}_drc.rpt -droute_end_iter 20 -verbose 1]
 set released [release_no_access_nets $no_access_pins]
 detailed_route {*}$route_arguments
 
@@ -76,7 +76,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
-    set violations [check_antennas -report_file $reports/5_4_eco_antennas.log]
+    set violations [check_antennas -report_file $reports/${eco_stage}_antennas.log]
     utl::info FLW 967 "ECO antenna check after route $round: $violations nets over the rule."
     if {$violations == 0 || $round > $antenna_rounds} {
         break
@@ -93,7 +93,7 @@ for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
 # each antenna round. In a trial of three rounds on the routed ECO of run
 # R18, 162 of 218 violations stood four times in the report, so the report
 # keeps each entry once. The router writes no report without violations.
-set drc_report $reports/5_4_eco_drc.rpt
+set drc_report $reports/${eco_stage}_drc.rpt
 if {[file exists $drc_report]} {
     set stream [open $drc_report]
     set entries [regexp -all -inline {violation type:[^\n]*(?:\n[ \t][^\n]*)*} [read $stream]]
@@ -123,7 +123,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $results/5_4_eco.odb
+write_db $results/$eco_stage.odb
 
 # -----------------------------------------------------------------------------
 # Slack after the ECO, with the extracted parasitics at each corner
@@ -131,11 +131,11 @@ write_db $results/5_4_eco.odb
 
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco.spef
+write_spef $results/$eco_stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_4_eco.spef
+    read_spef -corner $corner $results/$eco_stage.spef
 }
-set timing_report $reports/5_4_eco_timing.rpt
+set timing_report $reports/${eco_stage}_timing.rpt
 read_sdc $constraints/shift.sdc
 report_slack "shift, after the ECO" $timing_report
 read_sdc $constraints/func.sdc

@@ -6,6 +6,10 @@ set results     $::env(RESULTS_DIR)
 set reports     $::env(REPORTS_DIR)
 set constraints $::env(PROJECT_ROOT)/constraints
 
+# Round 1 starts from the detailed route, round 2 from round 1's layout
+set eco_source $::env(ECO_SOURCE)
+set eco_stage  $::env(ECO_STAGE)
+
 define_corners slow fast
 foreach corner {slow fast} {
     foreach library $::env([string toupper $corner]_LIB_FILES) {

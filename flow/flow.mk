@@ -179,38 +179,52 @@ ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_views.tcl extract
 $(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
 	$(content_stamp)
 
-$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(RESULTS)/eco.inputs
-	EXTRACT_STAGE=5_route $(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-
-# Repair, legalization and global routing of the touched nets.
-$(RESULTS)/5_4_eco_groute.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(RESULTS)/eco.inputs
-	$(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-# Detailed routing of the touched nets. A route that stops on a pin without
-# access point (DRT-1231) is run again with that pin's net routed anew, up to
-# four times; any other stop fails the stage. The database is written ahead
-# of the closing timing report, so an ECO that stops before it is redone.
+# Each ECO round repairs, legalizes and globally routes the touched nets
+# (eco.tcl), then routes them in detail (eco_route.tcl). A route that stops on
+# a pin without access point (DRT-1231) is run again with that pin's net routed
+# anew, up to four times; any other stop fails the stage. The database is
+# written ahead of the closing timing report, so a round that stops before it
+# is redone.
+#
+# Repair times the nets that it creates by wire-load estimates, so round 1's
+# own buffers can make the paths that they lie on slow: after R25's base
+# ECO one slew buffer of 0.66 ns left setup at ss at -0.48 ns on its
+# extraction (-0.617 ns at sign-off), where the route before it had +0.14 ns.
+# Round 2 repairs round 1's layout on its extracted parasitics.
 ECO_LOGS = $(subst /results/,/logs/,$(RESULTS))
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_groute.odb $(RESULTS)/eco.inputs
-	rm -f $(RESULTS)/5_4_eco_no_access.txt $(RESULTS)/5_4_eco.odb
+
+# $(1) round's stage, $(2) the stage it starts from
+define eco_round
+$$(RESULTS)/$(2).spef: $$(RESULTS)/$(2).odb $$(RESULTS)/eco.inputs
+	EXTRACT_STAGE=$(2) $$(ORFS_REVISION) run RUN_SCRIPT=$$(FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
+
+$$(RESULTS)/$(1)_groute.odb: $$(RESULTS)/$(2).odb $$(RESULTS)/$(2).spef $$(RESULTS)/eco.inputs
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(ORFS_REVISION) run RUN_SCRIPT=$$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=$(1)
+
+$$(RESULTS)/$(1).odb: $$(RESULTS)/$(1)_groute.odb $$(RESULTS)/eco.inputs
+	rm -f $$(RESULTS)/$(1)_no_access.txt $$(RESULTS)/$(1).odb
 	for attempt in 1 2 3 4; do \
-	    if $(ORFS_REVISION) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then \
+	    if ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(ORFS_REVISION) run RUN_SCRIPT=$$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$$$attempt; then \
 	        exit 0; \
 	    fi; \
-	    pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_eco_route_$$attempt.log); \
-	    test -n "$$pins" || exit 1; \
-	    echo "$$pins" >> $(RESULTS)/5_4_eco_no_access.txt; \
+	    pins=$$$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$(ECO_LOGS)/$(1)_route_$$$$attempt.log); \
+	    test -n "$$$$pins" || exit 1; \
+	    echo "$$$$pins" >> $$(RESULTS)/$(1)_no_access.txt; \
 	done; \
 	exit 1
+endef
+
+$(eval $(call eco_round,5_4_eco,5_route))
+$(eval $(call eco_round,5_5_eco,5_4_eco))
 
 .PHONY: flow-eco
-flow-eco: $(RESULTS)/5_4_eco.odb
+flow-eco: $(RESULTS)/5_5_eco.odb
 
 # The final report starts from the ECO's database, which already holds its
 # fill, so the flow's own fill step (a copy of 5_route.odb) is left out.
 # The GDS is written last, so a stage that stops half way is redone.
-$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(RESULTS)/final.inputs
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb $(RESULTS)/final.inputs
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS_REVISION) do-6_final.sdc do-6_report do-gds
 
