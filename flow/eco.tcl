@@ -10,6 +10,18 @@ source $::env(FLOW_DIR)/eco_views.tcl
 read_db $results/$eco_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Extraction reorders the wires of the database, which detailed routing then
+# rejects (DRT-1010), so the routed layout is extracted in a session of its
+# own beforehand, and this one extracts only after its database is written.
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/$eco_source.spef
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC chooses when it is read, so it is read on the extracted
+# parasitics. Read ahead of them, as before, it chose by arrivals without
+# wires: R25's base ECO saw setup at ss of -0.10 ns on plane_tready's path
+# where the same layout with the SDC read after the SPEF had -0.48 ns.
 set ::clock_tree_built 1
 read_sdc $constraints/flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -24,14 +36,8 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clk
 # Slack before the ECO
 # -----------------------------------------------------------------------------
 
-# Extraction reorders the wires of the database, which detailed routing then
-# rejects (DRT-1010), so the routed layout is extracted in a session of its
-# own beforehand, and this one extracts only after its database is written.
 set timing_report $reports/${eco_stage}_timing.rpt
 file delete -force $timing_report
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/$eco_source.spef
-}
 report_slack "flow constraints (func, scan controls free), before the ECO" $timing_report
 
 # -----------------------------------------------------------------------------
