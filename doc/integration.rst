@@ -388,61 +388,61 @@ The figures of this section come from the layouts named in each table, with
 ``make handoff`` and the sign-off run of that layout. They are written again
 from the final layouts.
 
-10.1 Base revision, run R18
+10.1 Base revision, run R25
 ---------------------------
 
 The figures of the base revision are given in the following table.
 
-.. list-table:: Base revision, layout of run R18
+.. list-table:: Base revision, layout of run R25
    :header-rows: 1
 
    * - Item
      - Figure
      - Source
    * - Die, bounding box
-     - 3002.42 x 1778.88 um (5,340,945 um2)
+     - 3002.42 x 1784.32 um (5,357,278 um2)
      - make handoff, LEF
    * - Notch
-     - x 1515.70 to 3002.42 um, y 1300.16 to 1778.88 um
+     - x 1515.70 to 3002.42 um, y 1305.60 to 1784.32 um
      - make handoff, LEF
    * - Area of the L
-     - 4,629,222 um2
+     - 4,645,555 um2
      - make handoff, LEF read-back
    * - Supply pin shapes on met4
      - 363 for VPWR, 363 for VGND
      - sign-off, ir
    * - Static IR drop at tt, block only
-     - VPWR 0.82% (14.7 mV), VGND 0.89% (15.9 mV)
+     - VPWR 0.89% (16.1 mV), VGND 0.89% (15.9 mV)
      - sign-off, ir
    * - Workload power at tt
-     - 195.7 mW, of which SRAMs 120.8 mW and clock 29.8 mW
+     - 195.9 mW, of which SRAMs 120.8 mW and clock 29.3 mW
      - sign-off, power
    * - clk_core insertion, ss / tt / ff, earliest to latest
-     - 4.65 to 7.14 / 2.62 to 4.02 / 1.75 to 2.60 ns
+     - 5.02 to 6.70 / 2.81 to 3.81 / 1.83 to 2.41 ns
      - timing models
    * - clk_core mean arrival, ss / tt / ff
-     - 5.388 / 3.001 / 1.946 ns
+     - 5.712 / 3.190 / 2.064 ns
      - sign-off, clocks
    * - pclk insertion, ss / tt / ff, earliest to latest
-     - 0.96 to 0.97 / 0.55 to 0.56 / 0.37 to 0.38 ns
+     - 0.96 to 1.00 / 0.55 to 0.57 / 0.37 to 0.39 ns
      - timing models
    * - pclk mean arrival, ss / tt / ff
-     - 1.121 / 0.632 / 0.427 ns
+     - 1.145 / 0.647 / 0.439 ns
      - sign-off, clocks
    * - Reference pins of the hand-off SDC
-     - clk_core main_view/transform/value_real[5]$_DFF_P_/CLK, pclk registers/irq_enable[1]$_DFF_PN0_/CLK
+     - clk_core main_view/level/magnitude_real[4]$_DFF_P_/CLK, pclk registers/setting_main_level[7]$_DFFE_PN0P_/CLK
      - make handoff, SDC
    * - Worst slack, func, setup and hold, ss / tt / ff
-     - -3.601 and -0.128 / +2.689 and -0.151 / +2.808 and -0.110 ns
-     - make handoff, same as sign-off
+     - -0.617 and +0.501 / +2.651 and +0.150 / +2.767 and +0.074 ns
+     - sign-off, slack
    * - Worst slack, shift, setup at ss
-     - +17.447 ns
-     - make handoff
+     - +17.466 ns
+     - sign-off, slack
    * - Model against flat timing, worst difference, ss / tt / ff
-     - 9.1 / 7.9 / 6.5 ps on 302 port checks each (within 20 ps)
+     - 0.9 / 0.6 / 0.5 ps on 302 port checks each (within 20 ps)
      - make handoff, model_check
    * - Model above flat timing with derates and drivers, ss / tt / ff
-     - 49 to 740 / 31 to 347 / 23 to 196 ps
+     - 45 to 630 / 29 to 351 / 22 to 225 ps
      - make handoff, model_margin
 
 10.2 Deep revision, run R17

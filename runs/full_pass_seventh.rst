@@ -194,10 +194,32 @@ of three corners read with every port); they are not committed, since the
 release waits for the deep revision.
 
 R25's deep revision ended its detailed route at 200 violations after
-round 20 (4 h 47 min on six threads); its ECO from b2e00aa found 88 nets
+round 20 (4 h 47 min on six threads). Its ECO from b2e00aa found 88 nets
 over the antenna rule, touched 736 cells, routed 1,528 nets again and made
-183 new nets again inside the incremental route; its route was running at
-the end of the session.
+183 new nets again inside the incremental route. Its detailed route was
+stopped by the end of the session in round 13. The route was run again
+from the same ECO database (``5_4_eco_groute.odb``, whose stamp held) on
+eight threads, from 18:02 to 20:55 UTC:
+
+.. list-table:: ECO route of the deep revision, R25
+   :header-rows: 1
+
+   * - Route
+     - Violations after each round
+   * - First route, rounds 0 to 20
+     - 12,764 / 4,248 / 3,770 / 2,500 / 2,181 / 2,035 / 1,833 / 1,608 /
+       1,415 / 1,259 / 1,001 / 672 / 631 / 537 / 402 / 270 / 249 / 249 /
+       177 / 156 / 141
+   * - After the first antenna round (19 nets, 50 diodes), rounds 0 to 10
+     - 1,701 / 935 / 869 / 780 / 740 / 699 / 691 / 650 / 645 / 610 / 569
+
+The first route left 141 violations (76 shorts and 65 spacing faults on
+met1, nearly all between x = 1,000 and 1,200 um and y = 1,000 and
+1,300 um, among the level tables and the zoom transform), and the antenna
+round's route started again from 1,701 and was at 569 after 11 rounds.
+The route was not converging to zero, so it was stopped, and its cores
+went to run R26's deep revision (``runs/full_pass_eighth.rst``). R25 has
+no final deep layout. The deep revision's last final layout stays R17's.
 
 3. Probe P20: the clock tree on the global routes
 =================================================

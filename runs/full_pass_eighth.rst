@@ -1,0 +1,202 @@
+..
+   -----------------------------------------------------------------------------
+   full_pass_eighth.rst : run R26, ECO probe P22 and clock probe P23
+   -----------------------------------------------------------------------------
+
+=====================================================================
+Run R26: balance, table padding and a two-round ECO; probes P22, P23
+=====================================================================
+
+Run R26 builds both revisions from a fresh clone with an empty build
+folder. Its flow differs from run R25's (``runs/full_pass_seventh.rst``)
+in four ways:
+
+- the leaf groups of each clock are balanced again on the global routes
+  (``flow/clock_balance.tcl``, probe P20),
+- legalization pads each cell of the sine and twiddle tables by one site
+  on each side (probe P21),
+- the ECO repairs slew and capacitance with a margin of 20%,
+- the ECO runs in two rounds, and reads the SDC after the extracted
+  parasitics (probe P22, section 4).
+
+The clone was made from commit 267bb20 at 18:03 UTC, which holds the first
+three. Synthesis took 53 s, and the base revision ran on seven threads
+(cores 0 to 6). The base checkout was brought to ae9c071, which adds the
+fourth, at 18:24 during the global route; that commit changes only the
+ECO's scripts and rules, so the stamps of every earlier stage held. The
+deep revision started at 20:55 on cores 7 to 13, after R25's deep ECO was
+stopped.
+
+1. Global route, base revision
+==============================
+
+The global-route stage's report (``5_1_grt_repair.rpt``) is given in the
+following table.
+
+.. list-table:: Global route, R26 base, after each step
+   :header-rows: 1
+
+   * - Step
+     - Setup at ss
+     - Hold at ss / ff
+     - Slew / capacitance violations
+   * - Before repair
+     - -2.285 ns
+     - -1.069 / -0.766 ns (351 endpoints)
+     - 4,726 / 21
+   * - After the clock balance
+     - -2.386 ns
+     - -0.638 / -0.538 ns (331 endpoints)
+     - 4,736 / 21
+   * - After the slew and timing repair
+     - -0.035 ns (1 endpoint)
+     - +0.592 / +0.148 ns
+     - 181 / 0
+   * - After the antenna repair
+     - -0.576 ns (10 endpoints)
+     - +0.207 / -0.025 ns (5 endpoints)
+     - 879 / 7
+   * - After the repair following the diodes
+     - +0.083 ns
+     - +0.424 / +0.150 ns
+     - 98 / 2
+   * - After the last antenna round
+     - +0.083 ns
+     - +0.424 / +0.150 ns
+     - 122 / 2
+
+The global route had no overflow. The balance was much weaker than in probe
+P20. The tree step on R26's own placement left clk_core's leaf groups
+spread by 2.301 ns on the global routes (R25's tree: 1.222 ns), and the
+balance's 67 delay cells on 68 groups took that to 1.443 ns (P20 on R25's
+tree: 0.529 ns). The latest group stood at 7.767 ns, and the passes after
+the first changed only two or three cells each. The same tree step, run
+again in probe P23 on R25's placement with the table padding, gave a skew
+of 2.014 ns at ss at the end of the global-route stage, so R25's tree was
+the lucky one. The cause is the tree builder's placement of the upper
+buffers (section 5).
+
+2. Detailed route, base revision
+================================
+
+Detailed routing ran its 21 rounds in 2 h 01 min on seven threads (R25:
+2 h 51 min on eight) and ended at 4 violations (R25: 33):
+
+.. list-table:: Router violations after each round, base
+   :header-rows: 1
+
+   * - Run
+     - Rounds 0 to 20
+   * - R26
+     - 60,823 / 35,557 / 33,647 / 13,382 / 6,248 / 3,689 / 2,386 / 1,834 /
+       1,262 / 932 / 439 / 199 / 175 / 137 / 90 / 58 / 19 / 19 / 7 / 5 / 4
+   * - R25
+     - 55,432 / 36,785 / 33,694 / 13,115 / 6,195 / 4,114 / 2,780 / 2,234 /
+       1,609 / 1,271 / 689 / 356 / 262 / 207 / 156 / 149 / 122 / 122 / 88 /
+       62 / 33
+
+From round 10 on, R26 has fewer than half of R25's violations in every
+round. The table padding (probe P21) is the only change that reaches the
+router here, besides the different tree and repair.
+
+3. ECO, base revision
+=====================
+
+Round 1 of the ECO found 96 nets over the antenna rule on the routed
+layout, and on the extracted routes 2,052 slew and 20 capacitance
+violations with the margin of 20% (1,863 cells resized, 161 buffers), 3
+setup endpoints (repaired to +0.016 ns at ``record_port/rec_tready``) and
+2 hold endpoints (2 buffers). It touched 2,310 cells, routed 6,450 nets
+again (371 clock nets beside touched cells) and made 164 new nets again
+inside the incremental route.
+
+4. Probe P22: a second ECO round on R25's base layout
+=====================================================
+
+R25's base ECO found no setup miss on its own view before and after its
+repair, and its closing report on its own extraction read -0.48 ns at ss
+on ``plane_readout/plane_tdata[20]`` (sign-off: -0.617 ns). Two causes were
+found:
+
+- The repair times the nets that it creates by wire-load estimates
+  (EST-0027), so its own slew buffer on plane_tready's net
+  (``load_slew3754``, 0.66 ns at sign-off) was timed without its wire.
+- ``at_mean_arrival`` chooses the port budgets' reference register when the
+  SDC is read, and ``flow/eco.tcl`` read the SDC ahead of the SPEF, so the
+  register was chosen on arrivals without wires.
+
+P22 runs the ECO's new second round on R25's final ECO database
+(``5_4_eco.odb`` and its SPEF), in a clone of its own on four threads
+(cores 2 to 5), with the branch's ``flow/pre_legalize.tcl`` taken back to
+main's, since R25's placement has no table padding and the check after
+legalization stopped on the unpadded table cells (DPL-0033).
+
+.. list-table:: P22, setup at ss on the flow's view of R25's base ECO layout
+   :header-rows: 1
+
+   * - SDC read
+     - Worst clk_core setup at ss
+   * - Ahead of the SPEF (R25's ECO)
+     - -0.10 ns, plane_tdata[20]
+   * - After the SPEF
+     - -0.48 ns, plane_tdata[20]
+
+With the SDC read after the SPEF, the round's repair found 1,787 slew and 17
+capacitance violations with the margin of 20% (1,587 cells resized, 153
+buffers), then 5 setup endpoints at -0.339 ns, which it took to -0.026 ns
+at ``record_port/rec_tready`` by resizing 5 cells, and 4 hold endpoints. It
+touched 1,747 cells and routed 5,759 nets again. Its detailed route, on
+cores shared with two other runs, went 33,034 / 12,142 / 10,537 / 5,381 /
+3,397 / 2,701 / 2,268 / 2,002 / 1,716 / 1,358 / 717 / 479 / 378 / 334 / 263
+in 2 h 30 min and was stopped in round 15 to free the cores for R26's ECO,
+so P22 measured no routed timing. The SDC's order was fixed in ae9c071.
+
+5. Probe P23: the clock tree's upper levels rebuilt
+===================================================
+
+P23 rebuilds the upper levels of clk_core's ungated register tree after the
+tree step (``flow/clock_upper.tcl``, not in the flow yet): from the clk_core
+port through buffers only, the leaves are the buffers that drive register
+clock pins, and new clkbuf_16 buffers are placed at the centres of groups
+cut by recursive bisection of the leaves' box, split across the macros
+first, with a span limit that doubles each level up to 1,000 um. On R25's
+placement with the table padding, it replaced the 6 old upper buffers by 21
+on 5 levels over 49 leaves. It ran on one thread in a clone of its own, and
+was measured with ``make clock-tree`` at the end of the flow's global-route
+stage, with the balance of section 1:
+
+.. list-table:: P23, end of the global-route stage, base
+   :header-rows: 1
+
+   * - Item
+     - Tree builder alone
+     - Upper levels rebuilt
+   * - clk_core skew at ss / ff
+     - 2.014 / 1.046 ns
+     - 0.928 / 0.502 ns
+   * - Latest sink at ss
+     - 7.034 ns
+     - 7.203 ns
+   * - Spread of the ungated registers at ss
+     - 1.425 ns
+     - 0.341 ns
+   * - Setup at ss / hold at ff
+     - -0.012 / +0.141 ns
+     - +0.383 / +0.122 ns
+   * - Slew violations, all / on clock nets
+     - 136 / 66
+     - 98 / 30
+   * - Worst upper net of the ungated tree
+     - 0.952 pF, 2.46 ns of slew at its loads
+     - 0.431 pF, 0.68 ns
+   * - Global-route overflow
+     - 0
+     - 0
+
+The rebuilt tree's skew is now set by the gated tree of the main view: its
+latest sinks hang on ``clknet_5_19_0_main_clock``, whose driver the tree
+builder placed at (1564, 544) um, under the zoom view's first histogram
+SRAM, while its five leaves stand in the spine at x = 1,071 to 1,229 um
+(0.690 pF, 1.02 ns of slew). The same rebuild of the two gated trees, and
+the slew of the port net that the deeper ungated branch brings (1.08 to
+1.14 ns), follow in the next step. Each case ran once.
