@@ -15,43 +15,49 @@ revisions (`base` and `deep`) from one netlist.
 final step). The SRAMs are grey, and blue shows the density of standard
 cells. The notch is at the north-east corner.*
 
-**The design is not signed off.** Run R25 (`runs/full_pass_seventh.rst`)
-built both revisions from a clean checkout of 6ed488b to detailed routing,
-and the base revision through the ECO (commit b2e00aa), the final step and
-`signoff run`: **SIGNOFF FAIL** for the base revision, on one check, slack
-(setup at ss -0.617 ns on 7 paths from the input `plane_tready`), with
-clocks, electrical, the die goal and the committed views open. With that
-miss listed in `signoff/pending`, a second `signoff run` on the same layout
-gives **SIGNOFF OPEN** (25 checks passed; open: slack, clocks, electrical,
-rebuilt, goals). Routing, DRC, LVS, antennas, parasitics, IR drop,
-equivalence, the bench, gate-level simulation and mutants pass on that
-layout. The deep revision's detailed
-route ended at 200 router violations, and its ECO was running at the end
-of the session; its last signed-off layout is still R17's (SIGNOFF OPEN,
-`runs/full_pass_third.rst`). The runs from R17 to R24 are summed up in
-`runs/history.rst`.
+**The design is not signed off.** The last sign-off runs are R25's
+(`runs/full_pass_seventh.rst`): the base revision's final layout gives
+**SIGNOFF OPEN** with its setup miss (ss -0.617 ns on 7 paths from the
+input `plane_tready`) on the pending list, 25 checks passed; open are
+slack, clocks, electrical, the committed views (rebuilt) and the die goal.
+Routing, DRC, LVS, antennas, parasitics, IR drop, equivalence, the bench,
+gate-level simulation and mutants pass on that layout. R25's deep ECO route
+did not converge (141 violations after its first route, still 569 in its
+antenna round) and was stopped, so the deep revision's last final layout
+and sign-off stay R17's (`runs/full_pass_third.rst`). The runs from R17 to
+R24 are summed up in `runs/history.rst`.
+
+The flow now balances the clock's leaf groups again on the global routes,
+pads the sine and twiddle tables' cells, and runs the ECO in two rounds
+with a slew margin of 20%, reading the SDC after the extracted parasitics
+(probe P22). Run R26 (`runs/full_pass_eighth.rst`) is the first full pass
+with these: its base detailed route ended at 4 violations after 21 rounds
+(R25: 33) and was in its ECO at the time of this commit; its deep global
+route stopped with 55 units of overflow (met3 44, met4 10, met2 1) in the
+west leg and the spine.
 
 What stands open, each with its figure in the table and in
 `signoff/pending`:
 
 - The clock tree: clk_core's insertion delay at ss is 1.985 to 7.120 ns
-  against the project's 2.5 ns, and its skew 1.765 ns against 0.40 ns. It
-  causes the base revision's setup miss (the port budget counts from the
-  mean clock arrival, 5.71 ns at ss, and the capturing registers are
-  clocked at 5.06 ns), its port-register skew (0.958 ns at ss against
-  0.5 ns), its clock-pin slew (203.91 ps at tt against 150 ps) and its
-  worst slews (2.791 ns at ss at the leaf buffers under a second-level
-  buffer that the tree builder placed up to 1.9 mm from its leaves).
-  Probe P20 balances the leaf groups again on the global routes (skew at
-  the end of the global-route stage 0.720 ns against 1.385 ns); that step,
-  the tables' padding of probe P21 and a slew margin in the ECO are on the
-  branch `next-run` for the next full pass.
+  against the project's 2.5 ns, and its skew 1.765 ns against 0.40 ns
+  (R25 base). It causes the base revision's setup miss (the port budget
+  counts from the mean clock arrival, 5.71 ns at ss, and the capturing
+  registers are clocked at 5.06 ns), its port-register skew (0.958 ns at ss
+  against 0.5 ns), its clock-pin slew (203.91 ps at tt against 150 ps) and
+  its worst slews (2.791 ns at ss at the leaf buffers under a second-level
+  buffer that the tree builder placed up to 1.9 mm from its leaves). The
+  balance on the global routes depends on the tree it is given (R26's tree:
+  spread 2.301 to 1.443 ns). Probe P23 rebuilds the tree's upper levels
+  from the leaves' positions: on the global routes the skew at ss fell from
+  2.014 to 0.928 ns, and no upper net of the ungated tree breaks the slew
+  limit; it is not in the flow yet.
 - The starting utilization and the die: the ten SRAMs block met1 to met4
   over 71% of the core, and no outline at the specified 42% routed globally
   (runs P6 to P13), so the spine outline starts at 27.64% (base) and 29.48%
   (deep), on a die of 5,357,278 um2 against the goal of 4,710,000 um2.
 - The deep revision's final layout and sign-off, and the hand-off views
-  and release 1.0, which wait for both revisions.
+  and release 1.0, which wait for both revisions from one build.
 
 The RTL is frozen at commit 0bbb1b5; its three later changes are recorded
 in `runs/` (`rtl_log_row_quotient.rst`, `rtl_view_busy_register.rst`,
@@ -81,7 +87,7 @@ Each figure names the run that made it (records in `runs/`).
 | Gate-level bench, synthesized and final netlists | pass | pass (R25 base; R17 both revisions) | R25 and R17, signoff gatesim |
 | Equivalence of the final netlist | proved | proved (R25 base; R17 both revisions) | R25 and R17, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
-| Routing on met1 to met4 | clean | base clean, 0 open nets (R25); deep 1,941 violations (R17; R25's route before its ECO: 200) | R25 and R17, signoff routing |
+| Routing on met1 to met4 | clean | base clean, 0 open nets (R25); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R25 and R17, signoff routing |
 | DRC, LVS | clean | base clean in both (R25); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R25 and R17, signoff |
 | Antennas | clean | base clean (R25); deep 127 nets (R17) | R25 and R17, signoff |
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.985 to 7.120 ns, skew 1.765 ns over registers and SRAM pins (R25); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R25 and R17, make clock-tree |
