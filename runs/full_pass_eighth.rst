@@ -1,11 +1,11 @@
 ..
    -----------------------------------------------------------------------------
-   full_pass_eighth.rst : run R26, ECO probe P22 and clock probe P23
+   full_pass_eighth.rst : run R26 and probes P22 to P24
    -----------------------------------------------------------------------------
 
-=====================================================================
-Run R26: balance, table padding and a two-round ECO; probes P22, P23
-=====================================================================
+======================================================================
+Run R26: balance, table padding and a two-round ECO; probes P22 to P24
+======================================================================
 
 Run R26 builds both revisions from a fresh clone with an empty build
 folder. Its flow differs from run R25's (``runs/full_pass_seventh.rst``)
@@ -75,6 +75,33 @@ again in probe P23 on R25's placement with the table padding, gave a skew
 of 2.014 ns at ss at the end of the global-route stage, so R25's tree was
 the lucky one. The cause is the tree builder's placement of the upper
 buffers (section 5).
+
+The deep revision's first global route, before the stage's repair, ended
+with overflow after its 50 congestion iterations, and the flow stopped there
+(GRT-0116):
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   met1       240124   124474     51.84%       0 /  0 /  0
+   met2       273503   134341     49.12%       0 /  1 /  1
+   met3       330691   165428     50.02%       2 /  0 / 44
+   met4       219994    53328     24.24%       1 /  1 / 10
+   Total     1064312   477571     44.87%       3 /  2 / 55
+
+The congestion markers fell from 931 after iteration 5 to 5 after
+iteration 25 and one after iteration 50, at (773, 959) um in the west leg,
+beside the main view's sine and twiddle tables (x = 400 to 600 um,
+y = 900 to 1,000 um); the early markers lay in the spine at x = 1,100 to
+1,300 um and along the notch's west edge. R25's deep revision, placed
+without the table padding, routed globally without overflow. The padding
+did not change the placement's density much: over 100 um bins, R26's
+legalized deep placement holds within 124 um2 (1.9%) of R25's cell area in
+every bin, and the bin of the last marker (700 to 800 um, 900 to 1,000 um)
+within 65 um2. The deep revision's global route is at the edge of its
+capacity in the spine and at the notch, where a small change in placement
+or tree tips it; the deep revision's own regions were not sized again for
+it.
 
 2. Detailed route, base revision
 ================================
@@ -193,10 +220,90 @@ stage, with the balance of section 1:
      - 0
      - 0
 
-The rebuilt tree's skew is now set by the gated tree of the main view: its
-latest sinks hang on ``clknet_5_19_0_main_clock``, whose driver the tree
-builder placed at (1564, 544) um, under the zoom view's first histogram
-SRAM, while its five leaves stand in the spine at x = 1,071 to 1,229 um
-(0.690 pF, 1.02 ns of slew). The same rebuild of the two gated trees, and
-the slew of the port net that the deeper ungated branch brings (1.08 to
-1.14 ns), follow in the next step. Each case ran once.
+With the ungated tree rebuilt, the skew was set by the gated tree of the
+main view: its latest sinks hung on ``clknet_5_19_0_main_clock``, whose
+driver the tree builder had placed at (1564, 544) um, under the zoom view's
+first histogram SRAM, while its five leaves stand in the spine at x = 1,071
+to 1,229 um (0.690 pF, 1.02 ns of slew). The deeper ungated branch also
+made the tree step's balance of ungated against gated branches remove two
+delay buffers, which left the port net with 0.723 pF and 1.08 to 1.14 ns of
+slew.
+
+A second version rebuilds the two gated trees from each gate's output in
+the same way, limits every group to 500 um, adds repeaters on any tree net
+that reaches a load more than 500 um from its driver (32 repeaters, the port
+net's among them), and removes in the ungated-against-gated balance only a
+delay buffer whose removal leaves no net over 500 um. It ran from the same
+placement, from a database written right after ``clock_tree_synthesis``, so
+that the padded re-legalization of the branch did not change it.
+
+.. list-table:: P23, both versions, end of the global-route stage, base
+   :header-rows: 1
+
+   * - Item
+     - Tree builder alone
+     - Ungated tree rebuilt
+     - All three trees rebuilt
+   * - clk_core skew at ss / ff
+     - 2.014 / 1.046 ns
+     - 0.928 / 0.502 ns
+     - 0.669 / 0.308 ns
+   * - Insertion at ss, earliest / latest
+     - 1.608 / 7.034 ns
+     - 2.091 / 7.203 ns
+     - 2.201 / 7.349 ns
+   * - Spread at ss: ungated / main view / zoom view
+     - 1.425 / 0.962 / 0.739 ns
+     - 0.341 / 0.576 / 0.500 ns
+     - 0.433 / 0.645 / 0.341 ns
+   * - Setup at ss / hold at ff
+     - -0.012 / +0.141 ns
+     - +0.383 / +0.122 ns
+     - +0.049 / +0.151 ns
+   * - Slew violations, all / on clock nets
+     - 136 / 66
+     - 98 / 30
+     - 119 / 0
+
+The second version clears every clock net of slew violations (the worst
+clock net above the leaves, the main view's new root net, at 0.442 ns of
+slew on the global routes) and takes the skew to 0.669 ns, but the gated
+trees take about 1 ns longer from the gate to the registers than the tree
+builder's: after the tree step the leaf groups' latest registers lie at
+5.483 to 6.907 ns, against 4.701 to 5.135 ns with the ungated tree alone.
+The groups above 500 um join one root, and the repeater chains give the
+branches unequal numbers of stages, which the balance then has to make up
+(142 delay cells). A tree built from the top with equal stage counts in
+every branch is the next step. Both versions stand on the branch
+``next-run`` (commits 00674c6 and c2de619), outside the flow, since
+neither has been through detailed routing, the deep revision or sign-off.
+Each case ran once.
+
+6. Probe P24: the deep revision with the ungated tree rebuilt
+=============================================================
+
+P24 runs the tree step and the global-route stage of the deep revision from
+R26's deep placement, with the first version of P23 (ungated tree rebuilt),
+in a clone of its own on seven threads (cores 7 to 13). Its first global
+route ended without overflow, where R26's own, with the tree builder's tree,
+had 55 units.
+
+.. list-table:: P24, deep revision, end of the global-route stage
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Leaf groups' latest registers, spread before / after the balance
+     - 2.787 / 1.929 ns (74 delay cells on 75 groups)
+   * - Setup at ss / hold at ff after the last antenna round
+     - -0.137 ns (1 endpoint) / +0.108 ns
+   * - Slew / capacitance violations
+     - 146 / 2
+   * - clk_core insertion at ss, skew (make clock-tree)
+     - 2.328 to 8.307 ns, 1.718 ns
+   * - Spread behind the main view's gate / the zoom view's gate
+     - 6.165 to 8.307 ns / 6.191 to 7.331 ns
+
+On the deep revision too, the gated tree of the main view sets the skew,
+and its latest registers at 8.307 ns are 1.1 ns later than the ungated
+tree's.

@@ -93,3 +93,12 @@ R25,base,5_2_route rounds 0 to 20 (2 h 51 min; 8 threads),,,,,55432 / 36785 / 33
 R25,deep,5_2_route rounds 0 to 20 (4 h 47 min; 6 threads),,,,,57891 / 39869 / 37429 / 17457 / 10389 / 7428 / 5717 / 4331 / 3431 / 3151 / 1695 / 1208 / 828 / 715 / 517 / 439 / 359 / 359 / 230 / 204 / 200 router,
 R25,base,5_4_eco first (6ed488b flow with the 21-round ECO route; 90 antenna nets and 278 diodes; 569 cells touched; 1102 nets routed again; 24 new nets left without guides),,,,,8528 / 2984 / 2497 / 1490 / 1053 / 881 / 667 / 443 / 284 / 223 / 80 / 51 / 51 / 2 / 2 / 2 / 0 then 9 antenna nets and 403 / 230 / 172 / 134 / 50 / 38 / 38 / 0 router,
 R25,base,6_final (second ECO from b2e00aa; signoff SIGNOFF FAIL on slack only; routing DRC LVS antenna clean),-0.617,-3.212,0.074,0,0,654329
+R25,deep,5_4_eco route (from b2e00aa on 8 threads; first route 21 rounds to 141; antenna round 19 nets and 50 diodes then 1701 to 569 after 11 rounds; stopped not converging),,,,,12764 / 4248 / 3770 / 2500 / 2181 / 2035 / 1833 / 1608 / 1415 / 1259 / 1001 / 672 / 631 / 537 / 402 / 270 / 249 / 249 / 177 / 156 / 141 router,
+R26,base,5_1_grt after the last antenna round (clock balance 67 cells; leaf groups spread 2.301 to 1.443 ns),0.083,0,0.150,0,,
+R26,base,5_2_route rounds 0 to 20 (2 h 01 min; 7 threads; table padding),,,,,60823 / 35557 / 33647 / 13382 / 6248 / 3689 / 2386 / 1834 / 1262 / 932 / 439 / 199 / 175 / 137 / 90 / 58 / 19 / 19 / 7 / 5 / 4 router,
+R26,deep,5_1_grt first global route (stopped by GRT-0116; met3 44 met4 10 met2 1),,,,55,,
+P22,base,5_5_eco round 2 on R25's base ECO layout (SDC read after the SPEF: -0.48 ns at ss where R25's ECO read -0.10; 1747 cells touched; route stopped in round 15 at 263),-0.48,,,,33034 / 12142 / 10537 / 5381 / 3397 / 2701 / 2268 / 2002 / 1716 / 1358 / 717 / 479 / 378 / 334 / 263 router,
+P23,base,5_1_grt on R25's placement with the tree builder's tree (control; make clock-tree skew at ss 2.014 ns),-0.012,,0.141,0,,
+P23,base,5_1_grt with the ungated tree's upper levels rebuilt (skew at ss 0.928 ns),0.383,,0.122,0,,
+P23,base,5_1_grt with all three trees rebuilt (skew at ss 0.669 ns; latest sink 7.349 ns; no clock net over the slew limit),0.049,,0.151,0,,
+P24,deep,5_1_grt on R26's deep placement with the ungated tree rebuilt (skew at ss 1.718 ns; insertion 2.328 to 8.307 ns),-0.137,-0.137,0.108,0,,
