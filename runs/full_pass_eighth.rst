@@ -135,7 +135,20 @@ violations with the margin of 20% (1,863 cells resized, 161 buffers), 3
 setup endpoints (repaired to +0.016 ns at ``record_port/rec_tready``) and
 2 hold endpoints (2 buffers). It touched 2,310 cells, routed 6,450 nets
 again (371 clock nets beside touched cells) and made 164 new nets again
-inside the incremental route.
+inside the incremental route. Its antenna repair on the routed layout
+placed 274 diodes.
+
+Round 1's detailed route, started at 21:00 UTC, went 37,235 / 13,811 /
+12,121 / 6,911 / 4,688 / 3,501 / 2,773 / 2,000 / 1,548 / 1,091 / 616 /
+502 / 313 / 265 / 238 / 218 / 183 / 203 / 146 / 118 / 69 in its 21
+rounds; the antenna check then found 27 nets over the rule and placed 61
+diodes, and the route after it stood at 1,267 / 353 / 285 / 227 / 206 /
+172 / 162 / 161 / 159 / 141 / 114 / 114 / 114 / 114 / 113 / 107 / 107
+after 17 rounds at 23:05 UTC, when this record was written. The ECO's
+second round, the final step and the sign-off run follow in the same
+clone. The slew margin of 20% made round 1 about four times R25's first
+ECO (2,310 cells and 6,450 nets against 569 and 1,102), and its route
+did not reach zero in 21 rounds where R25's did in 17.
 
 4. Probe P22: a second ECO round on R25's base layout
 =====================================================
@@ -307,3 +320,13 @@ had 55 units.
 On the deep revision too, the gated tree of the main view sets the skew,
 and its latest registers at 8.307 ns are 1.1 ns later than the ungated
 tree's.
+
+The second version of P23 (all three trees rebuilt), run the same way on
+the same placement (P24b), stopped at the first global route with 112 units
+of overflow (met3 69, met4 41, met1 1, met2 1), after the tree step had
+placed 135 delay cells on 136 leaf groups (latest registers 4.675 to
+6.620 ns) and 32 repeaters. With R26's tree (55 units), P24's (none) and
+P24b's (112), the deep revision's first global route lies at the edge of
+its capacity, and the tree's cells decide it. The deep revision needs
+routing room of its own in the spine and along the notch before its tree
+can be judged.
