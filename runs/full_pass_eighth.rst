@@ -144,9 +144,15 @@ Round 1's detailed route, started at 21:00 UTC, went 37,235 / 13,811 /
 rounds; the antenna check then found 27 nets over the rule and placed 61
 diodes, and the route after it stood at 1,267 / 353 / 285 / 227 / 206 /
 172 / 162 / 161 / 159 / 141 / 114 / 114 / 114 / 114 / 113 / 107 / 107
-after 17 rounds at 23:05 UTC, when this record was written. The ECO's
-second round, the final step and the sign-off run follow in the same
-clone. The slew margin of 20% made round 1 about four times R25's first
+after 17 rounds at 23:05 UTC. Two more antenna rounds followed, and round
+1 ended with 162 router violations. Its closing report on its own
+extraction had setup at ss -0.21 ns at ``record_port/rec_tready`` (an input
+port's path) and 158 slew and one capacitance violations at the limits.
+Round 2 then found no antenna net, 215 slew violations with the margin, 2
+setup and 2 hold endpoints, touched 171 cells and routed 611 nets again,
+and its route stood at 5,421 / 1,734 / 1,334 / 691 / 529 / 479 / 446
+after 7 rounds at 23:41 UTC, when this record was written. The final step
+and the sign-off run follow in the same clone. The slew margin of 20% made round 1 about four times R25's first
 ECO (2,310 cells and 6,450 nets against 569 and 1,102), and its route
 did not reach zero in 21 rounds where R25's did in 17.
 
