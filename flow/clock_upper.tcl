@@ -1,0 +1,285 @@
+# -----------------------------------------------------------------------------
+# clock_upper.tcl : register tree levels rebuilt above the leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder places the upper buffers of clk_core's register tree far
+# from their loads. On R25's base layout one level-2 buffer stood at
+# x = 1,504 um and drove 19 leaf buffers at x = 2,544 to 2,976 um, and
+# another drove 14 leaves from x = 5 to 1,906 um, over the capacitance limit
+# and with 1.0 to 1.1 ns of slew at the leaves at the slow corner on the
+# global routes. Moving only those buffers to their loads made the level-1
+# nets long instead. So the leaf buffers stay where they are, and every level
+# between them and the tree's root is built anew from their locations.
+
+set upper_clocks  {clk_core}
+set upper_buffer  sky130_fd_sc_hd__clkbuf_16
+set upper_fanout  8
+set upper_span    500
+set upper_reach   1000
+set upper_margin  5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Cuts nodes {x y iterm} in two until each group holds at most fanout nodes
+# within span. With separate set, nodes on two sides of a macro are parted
+# first, since no wire below met5 crosses one. Otherwise the cut is at the
+# middle of the longer side of their box.
+proc upper_groups {nodes fanout span separate} {
+    set xs     [lmap node $nodes {lindex $node 0}]
+    set ys     [lmap node $nodes {lindex $node 1}]
+    set left   [tcl::mathfunc::min {*}$xs]
+    set right  [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top    [tcl::mathfunc::max {*}$ys]
+    if {[llength $nodes] == 1} {
+        return [list $nodes]
+    }
+    set axis ""
+    if {$separate} {
+        foreach box $::upper_macros {
+            lassign $box macro_left macro_bottom macro_right macro_top
+            if {$bottom < $macro_bottom && $top > $macro_top && $left < $macro_right && $right > $macro_left} {
+                lassign [list 1 $macro_bottom] axis cut
+                break
+            }
+            if {$left < $macro_left && $right > $macro_right && $bottom < $macro_top && $top > $macro_bottom} {
+                lassign [list 0 $macro_left] axis cut
+                break
+            }
+        }
+    }
+    if {$axis eq ""} {
+        if {[llength $nodes] <= $fanout && max($right - $left, $top - $bottom) <= $span} {
+            return [list $nodes]
+        }
+        set axis [expr {$right - $left >= $top - $bottom ? 0 : 1}]
+        set cut  [expr {$axis ? ($bottom + $top) / 2 : ($left + $right) / 2}]
+    }
+    set low  {}
+    set high {}
+    foreach node $nodes {
+        if {[lindex $node $axis] <= $cut} {
+            lappend low $node
+        } else {
+            lappend high $node
+        }
+    }
+    if {![llength $low] || ![llength $high]} {
+        set sorted [lsort -integer -index $axis $nodes]
+        set half   [expr {[llength $sorted] / 2}]
+        set low    [lrange $sorted 0 [expr {$half - 1}]]
+        set high   [lrange $sorted $half end]
+    }
+    return [concat [upper_groups $low $fanout $span $separate] [upper_groups $high $fanout $span $separate]]
+}
+
+# Macro boxes
+set ::upper_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::upper_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set core   [$block getCoreArea]
+set master [[ord::get_db] findMaster $upper_buffer]
+
+foreach clock_name $upper_clocks {
+    set clock [get_clocks -quiet $clock_name]
+    if {![llength $clock]} {
+        continue
+    }
+    set port_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+
+    # -------------------------------------------------------------------------
+    # Tree walk
+    # -------------------------------------------------------------------------
+
+    # Through buffers only, so the gated branches stay out. Each net records
+    # its parent net, its buffers, its dummy loads (an open output) and
+    # whether register clock pins or other loads hang on it.
+    set parent    [dict create [$port_net getName] ""]
+    set children  {}
+    set dummies   {}
+    set registers {}
+    set others    {}
+    set queue     [list $port_net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set name  [$net getName]
+        dict set children $name {}
+        dict set dummies  $name {}
+        foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+            set cell    [get_cells -of_objects $pin]
+            set library [get_lib_cells -quiet -of_objects $cell]
+            set output  [output_net $cell]
+            if {$library ni {"" NULL} && ([get_property $library is_buffer] || [get_property $library is_inverter])
+                && $output in {"" NULL}} {
+                dict lappend dummies $name [sta::sta_to_db_inst $cell]
+            } elseif {[is_buffer $cell]} {
+                set next [sta::sta_to_db_net $output]
+                dict set parent [$next getName] $name
+                dict lappend children $name [$next getName]
+                lappend queue $next
+            } elseif {[get_property $pin is_register_clock]} {
+                dict set registers $name 1
+            } else {
+                dict set others $name 1
+            }
+        }
+    }
+
+    # Leaves and the deepest net above all of them
+    set leaves [dict keys $registers]
+    set counts {}
+    foreach leaf $leaves {
+        for {set name [dict get $parent $leaf]} {$name ne ""} {set name [dict get $parent $name]} {
+            dict incr counts $name
+        }
+    }
+    set common ""
+    if {[llength $leaves] > 1} {
+        for {set name [dict get $parent [lindex $leaves 0]]} {$name ne ""} {set name [dict get $parent $name]} {
+            if {[dict get $counts $name] == [llength $leaves]} {
+                set common $name
+                break
+            }
+        }
+    }
+    if {$common eq ""} {
+        utl::warn FLW 980 "$clock_name: no register tree above [llength $leaves] leaves, left as it is."
+        continue
+    }
+
+    # A leaf's sink is its buffer, or the first of the delay cells ahead of
+    # it: buffers with one load that stand on the leaf's place.
+    set sinks {}
+    set upper {}
+    foreach leaf $leaves {
+        set name $leaf
+        while {[dict get $parent $name] ne $common && [llength [dict get $children [dict get $parent $name]]] == 1} {
+            lassign [[[[$block findNet $name] getFirstOutput] getInst] getLocation] x y
+            lassign [[[[$block findNet [dict get $parent $name]] getFirstOutput] getInst] getLocation] parent_x parent_y
+            if {abs($x - $parent_x) + abs($y - $parent_y) > 20 * $dbu} {
+                break
+            }
+            set name [dict get $parent $name]
+        }
+        lappend sinks $name
+        for {set name [dict get $parent $name]} {$name ne $common} {set name [dict get $parent $name]} {
+            dict set upper $name 1
+        }
+    }
+    set blocked [lmap name [concat [dict keys $upper] $common] {
+        expr {[dict exists $others $name] || [dict exists $registers $name] ? $name : [continue]}}]
+    if {[llength $blocked]} {
+        utl::warn FLW 981 "$clock_name: other loads on the upper levels ([lindex $blocked 0]), left as they are."
+        continue
+    }
+    set tree_name [regsub {^clknet_[0-9_]+} $common {}]
+
+    # -------------------------------------------------------------------------
+    # Old upper levels out
+    # -------------------------------------------------------------------------
+
+    set nodes {}
+    foreach name $sinks {
+        set inst [[[$block findNet $name] getFirstOutput] getInst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        $input disconnect
+        set box [$inst getBBox]
+        lappend nodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $input]
+    }
+    foreach name [dict keys $upper] {
+        set net [$block findNet $name]
+        odb::dbInst_destroy [[$net getFirstOutput] getInst]
+        foreach inst [dict get $dummies $name] {
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+    foreach inst [dict get $dummies $common] {
+        odb::dbInst_destroy $inst
+    }
+
+    # -------------------------------------------------------------------------
+    # New levels
+    # -------------------------------------------------------------------------
+
+    # A group's buffer stands at its members' mean, moved out of any macro to
+    # the nearest side. The span limit doubles with each level up to
+    # upper_reach, since the upper levels' buffers lie further apart than
+    # 500 um and would never group. Buffers that still do not group get one
+    # driver each at their common centre, as spokes: the tree builder's
+    # nets of 1,900 um ran over the capacitance limit, and a single top
+    # buffer over 2,000 um gave 0.70 ns of slew at the slow corner on
+    # placement estimates. Only the leaves are kept apart across macros:
+    # above them, a group left apart stayed apart up to the top, as a chain
+    # of single buffers.
+    set level  1
+    set span   [expr {$upper_span * $dbu}]
+    set reach  [expr {$upper_reach * $dbu}]
+    set margin [expr {$upper_margin * $dbu}]
+    set placed 0
+    while {[llength $nodes] > 1} {
+        set groups [upper_groups $nodes $upper_fanout $span [expr {$level == 1}]]
+        set spokes [expr {[llength $groups] == [llength $nodes]}]
+        if {$spokes && $span < $reach} {
+            set span [expr {min(2 * $span, $reach)}]
+            continue
+        }
+        set next {}
+        set index 0
+        foreach group $groups {
+            set members $group
+            if {$spokes} {
+                set members $nodes
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap node $members {lindex $node 0}]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap node $members {lindex $node 1}]] / [llength $members]}]
+            foreach box $::upper_macros {
+                lassign $box left bottom right top
+                lassign [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] \
+                              [expr {$top + $margin}]] left bottom right top
+                if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                                    [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+                    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+                }
+            }
+            set x [expr {min(max($x, [$core xMin] + [$master getWidth]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$core yMin] + [$master getHeight]), [$core yMax] - [$master getHeight])}]
+
+            set inst [odb::dbInst_create $block $master clkbuf_upper_${level}_${index}_$tree_name]
+            set net  [odb::dbNet_create $block clknet_upper_${level}_${index}_$tree_name]
+            $net setSigType CLOCK
+            [$inst findITerm X] connect $net
+            foreach node $group {
+                [lindex $node 2] connect $net
+            }
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            lappend next [list $x $y [$inst findITerm A]]
+            incr index
+        }
+        utl::info FLW 982 [format "%s level %d: %d buffers for %d loads, %s %.0f um." $tree_name $level \
+            [llength $groups] [llength $nodes] [expr {$spokes ? "spokes beyond" : "groups within"}] \
+            [expr {double($span) / $dbu}]]
+        set span [expr {min(2 * $span, $reach)}]
+        incr placed [llength $groups]
+        set nodes $next
+        incr level
+    }
+    [lindex $nodes 0 2] connect [$block findNet $common]
+    utl::info FLW 983 "$tree_name: [dict size $upper] upper buffers replaced by $placed on [expr {$level - 1}] levels for [llength $sinks] leaves."
+}
+
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+estimate_parasitics -placement
