@@ -124,3 +124,105 @@ proc leaf_groups {clock} {
     }
     return $groups
 }
+
+# -----------------------------------------------------------------------------
+# Placement of new clock buffers
+# -----------------------------------------------------------------------------
+
+# Macro boxes, in database units
+proc clock_macro_boxes {} {
+    if {![info exists ::clock_macro_boxes]} {
+        set ::clock_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::clock_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $::clock_macro_boxes
+}
+
+# A point inside a macro, widened by margin, moves to the nearest side, and
+# every point is kept margin inside the core.
+proc clear_of_macros {x y margin} {
+    foreach box [clock_macro_boxes] {
+        lassign $box left bottom right top
+        lassign [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] \
+                      [expr {$top + $margin}]] left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    return [list $x $y]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits a clock net until no load lies more than reach (database units)
+# from its driver. A repeater goes on the line toward the furthest load,
+# a whole number of reaches from the driver, and takes every load nearer to
+# that load than to the driver. Returns the number of repeaters.
+proc split_clock_net {net reach master} {
+    set block  [ord::get_db_block]
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    set added  0
+    set queue  [list $net]
+    while {[llength $queue] && $added < 100} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [inst_centre [$driver getInst]] driver_x driver_y
+        while {$added < 100} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [inst_centre [$iterm getInst]] x y
+                    lappend loads [list $x $y $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+                }
+            }
+            set furthest [lindex [lsort -integer -decreasing -index 3 $loads] 0]
+            if {![llength $loads] || [lindex $furthest 3] <= $reach} {
+                break
+            }
+            lassign $furthest far_x far_y iterm length
+            set steps [expr {int(ceil(double($length) / $reach))}]
+            set x [expr {$driver_x + ($far_x - $driver_x) / $steps}]
+            set y [expr {$driver_y + ($far_y - $driver_y) / $steps}]
+            lassign [clear_of_macros $x $y $margin] x y
+
+            set index [incr ::clock_repeater_count]
+            while {[$block findInst clkbuf_repeater_$index] ne "NULL" || [$block findNet clknet_repeater_$index] ne "NULL"} {
+                set index [incr ::clock_repeater_count]
+            }
+            set inst [odb::dbInst_create $block $master clkbuf_repeater_$index]
+            set next [odb::dbNet_create $block clknet_repeater_$index]
+            $next setSigType CLOCK
+            foreach load $loads {
+                lassign $load x_load y_load iterm distance
+                if {abs($x_load - $far_x) + abs($y_load - $far_y) < $distance} {
+                    $iterm disconnect
+                    $iterm connect $next
+                }
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $next
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            lappend queue $next
+            incr added
+        }
+    }
+    return $added
+}

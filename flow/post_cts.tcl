@@ -116,10 +116,51 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Upper levels of the register tree
+# Upper levels of the clock trees
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/clock_upper.tcl
+
+# -----------------------------------------------------------------------------
+# Long clock nets
+# -----------------------------------------------------------------------------
+
+# Every net of a tree that drives no register gets repeaters until no load
+# lies more than clock_wire from its driver. With the upper levels rebuilt,
+# the port net ran from the west edge to the root of the gates' branch at
+# x = 1,494 um (0.72 pF, 1.1 ns of slew at the slow corner on the global
+# routes), and a spoke of 1,000 um had 0.68 ns there, against a limit of
+# 0.75 ns that sign-off extraction had raised such nets by about twice. Leaf
+# nets are left alone, so that no SRAM clock pin lags its leaf's registers.
+set clock_wire      500
+set clock_repeaters 0
+set clock_buffer    [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach clock [all_clocks] {
+    set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
+    foreach entry [clock_tree_nets $root 1] {
+        lassign $entry net branch registers
+        if {![llength $registers]} {
+            incr clock_repeaters [split_clock_net [sta::sta_to_db_net $net] [expr {$clock_wire * $dbu}] $clock_buffer]
+        }
+    }
+}
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+estimate_parasitics -placement
+
+set clock_slew 0
+foreach clock [all_clocks] {
+    set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
+    foreach entry [clock_tree_nets $root 1] {
+        lassign $entry net branch registers
+        if {![llength $registers]} {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+            }
+        }
+    }
+}
+utl::info FLW 966 [format "%d clock repeaters, worst slew on nets above the leaves %.3f ns." $clock_repeaters $clock_slew]
 
 # -----------------------------------------------------------------------------
 # Ungated branch against the gated ones
@@ -127,9 +168,9 @@ source $::env(FLOW_DIR)/clock_upper.tcl
 
 # The tree builder pads the registers ahead of the gates with a chain of
 # delay buffers and overshoots (their median came 0.25 ns after the gated
-# one). Buffers of that chain are taken out, nearest the port first, while
-# the median register there is more than 0.15 ns later than the later gated
-# median.
+# one). Buffers of that chain are taken out one at a time while the median
+# register there is more than 0.15 ns later than the later gated median, and
+# delay cells go in while it is more than 0.15 ns earlier.
 foreach clock [all_clocks] {
     set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
     for {set round 0} {$round < 8} {incr round} {
@@ -152,7 +193,7 @@ foreach clock [all_clocks] {
         set ungated [median_arrival [dict get $branches ""]]
         set gated   [tcl::mathfunc::max {*}[lmap branch [dict keys $branches] {
             expr {$branch eq "" ? -1e9 : [median_arrival [dict get $branches $branch]]}}]]
-        if {$ungated - $gated < 0.15} {
+        if {abs($ungated - $gated) < 0.15} {
             break
         }
 
@@ -177,7 +218,51 @@ foreach clock [all_clocks] {
         if {![llength $chain]} {
             break
         }
-        set inst [sta::sta_to_db_inst [lindex $chain end]]
+
+        # With the gated trees rebuilt, the ungated median came 1.3 ns
+        # before the gated one, more than one delay cell per leaf group can
+        # make up. A delay cell then goes ahead of the chain's top, which
+        # every ungated register shares.
+        if {$ungated < $gated} {
+            set head [get_full_name [lindex $chain end]]
+            insert_delay_cell $head [expr {$gated - $ungated}] $::delay_ladder $::delay_ladder_delays clock_ungated_delay
+            utl::info FLW 967 [format "Delay cell ahead of %s, ungated median %.3f ns against %.3f ns gated." $head $ungated $gated]
+            estimate_parasitics -placement
+            continue
+        }
+
+        # The buffer that goes is the one whose removal leaves the shortest
+        # net, and none goes that would leave a load more than clock_wire
+        # from its driver. Taking the one nearest the port first had left the
+        # port net 1,500 um long.
+        set inst ""
+        foreach cell $chain {
+            set candidate [sta::sta_to_db_inst $cell]
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input [$iterm getNet]
+                } elseif {[$iterm isOutputSignal]} {
+                    set output [$iterm getNet]
+                }
+            }
+            if {[$input getFirstOutput] eq "NULL"} {
+                continue
+            }
+            lassign [inst_centre [[$input getFirstOutput] getInst]] driver_x driver_y
+            set length 0
+            foreach iterm [concat [$input getITerms] [$output getITerms]] {
+                if {[$iterm isInputSignal] && [$iterm getInst] ne $candidate} {
+                    lassign [inst_centre [$iterm getInst]] x y
+                    set length [expr {max($length, abs($x - $driver_x) + abs($y - $driver_y))}]
+                }
+            }
+            if {$length <= $clock_wire * $dbu && ($inst eq "" || $length < $shortest)} {
+                lassign [list $candidate $length] inst shortest
+            }
+        }
+        if {$inst eq ""} {
+            break
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
                 set input [$iterm getNet]
