@@ -77,9 +77,12 @@ if {$antenna_nets > 0} {
 # extraction reads more than the flow's: after R25's first base ECO, which
 # repaired slew without a margin, sign-off found 519 cell pins over the
 # 0.75 ns limit at ss, nearly all within 12% of it (0.75 to 0.84 ns) and
-# the rest on the clock tree, so slew and capacitance are repaired with a
-# margin of 20%.
-repair_design -slew_margin 20 -cap_margin 20
+# the rest on the clock tree. The global-route repair leaves a margin of
+# 20%, so the first round repairs to the limits and the second, on the first
+# round's extraction, with a margin of 12%.
+set eco_margin [dict get {5_4_eco 0 5_5_eco 12} $eco_stage]
+utl::info FLW 984 "ECO $eco_stage: slew and capacitance margin $eco_margin%."
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -skip_pin_swap -skip_buffer_removal -hold_margin 0.05
 

@@ -191,6 +191,12 @@ $(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
 # ECO one slew buffer of 0.66 ns left setup at ss at -0.48 ns on its
 # extraction (-0.617 ns at sign-off), where the route before it had +0.14 ns.
 # Round 2 repairs round 1's layout on its extracted parasitics.
+#
+# Round 1 repairs slew and capacitance to the limits, since the global-route
+# repair already left a margin of 20%, and round 2 with a margin of 12%, the
+# most by which sign-off's extraction read cell pins over the flow's after
+# R25's ECO. R26's round 1 with a margin of 20% was four times R25's and did
+# not route clean.
 ECO_LOGS = $(subst /results/,/logs/,$(RESULTS))
 
 # $(1) round's stage, $(2) the stage it starts from

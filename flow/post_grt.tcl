@@ -32,6 +32,16 @@ estimate_parasitics -global_routing
 report_repair "global route, before repair" $repair_report
 set start [clock seconds]
 
+# Slew and capacitance are repaired here with a margin of 20%, so that the
+# detailed routes' detours and sign-off's extraction, which reads more than
+# the flow's (R25: cell pins up to 12% over the flow's view), leave few pins
+# over the limits. Run R26 took the margin in its first ECO instead: that
+# round touched 2,310 cells and rerouted 6,450 nets, four times R25's, and
+# its route did not come clean (162 violations).
+proc repair_design_margin {} {
+    repair_design -verbose -slew_margin 20 -cap_margin 20
+}
+
 # -----------------------------------------------------------------------------
 # Clock leaf groups balanced on the global routes
 # -----------------------------------------------------------------------------
@@ -40,7 +50,7 @@ source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 report_repair "after the clock balance, [expr {[clock seconds] - $start}] s" $repair_report
 
-repair_design_helper
+repair_design_margin
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl
 detailed_placement
@@ -90,7 +100,7 @@ report_repair "after antenna repair, [expr {[clock seconds] - $start}] s" $repai
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
-repair_design_helper
+repair_design_margin
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl
 detailed_placement
