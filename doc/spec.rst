@@ -528,9 +528,17 @@ held at 45% during placement, the spine at 39%, and the column, south and
 north channels are held at 20%. In the deep revision the notch's south edge
 moves down by 4% of the block height, rounded up to whole rows, over the
 notch's full width, and the east half of row r2 is lowered by band 1's share
-of that strip in steps of the 6.9 um macro grid. The same scripts build both
-revisions from the notch depth alone. The derived sizes are given in the
-following table, from the synthesis of run S4 (484,083 um2 of cells).
+of that strip in steps of the 6.9 um macro grid. The deep revision also takes
+room from the south and north channels, whose horizontal tracks the base
+revision's global routes use at less than half: rows r1 and r2 move down and
+row r3 moves up by 13.8 um, two steps of the macro grid, while the die, the
+notch and the pins stay where the base revision's rows put them. Band 2 is then
+27.6 um taller than the base revision's in the west leg, and under the notch
+it gives up 45.8 um of the base revision's 334.2 um instead of 59.6 um. Without this room, the zoom transform no
+longer fitted under the notch and was packed into band 2 of the west leg, where
+the global routes overflowed. The same scripts build both revisions from the
+notch depth alone. The derived sizes are given in the following table, from
+the synthesis of run S4 (484,083 um2 of cells).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -539,17 +547,20 @@ following table, from the synthesis of run S4 (484,083 um2 of cells).
      - base
      - deep
    * - Die
-     - 3002.42 x 1787.04 um
-     - 3002.42 x 1787.04 um
+     - 3002.42 x 1784.32 um
+     - 3002.42 x 1784.32 um
    * - Notch edge of the core, y
      - 1300.16 um
      - 1226.72 um
+   * - South and north channel height
+     - 40.32 and 60.78 um
+     - 26.52 and 46.98 um
    * - Band 1 and spine height
      - 87.16 and 335.56 um
-     - 87.16 and 335.56 um in the west, 73.36 and 273.72 um under the notch
+     - 87.16 and 363.16 um in the west, 73.36 and 288.32 um under the notch
    * - Starting utilization
-     - 27.58%
-     - 29.41%
+     - 27.64%
+     - 29.48%
 
 Starting utilization is the synthesized cell area over the core area less the
 macros. It misses the specified 42%. Three arrangements were built at 42% in

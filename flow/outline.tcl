@@ -36,6 +36,7 @@ array set ::rule {
     target_utilization 0.42
     deep_utilization   0.48
     deepening          0.04
+    deep_room          13.8
 }
 
 # The core sits one pin length inside the die, on the site and row grid.
@@ -148,6 +149,24 @@ proc outline_of {band1 band2 extra_rows deepening} {
     set die_height   [expr {$core_top + $::rule(margin_y)}]
     set strip        [snap_up [expr {$deepening * $die_height}] $row_height]
     set notch_bottom [expr {[snap_down $row3 $row_height] - $strip}]
+    set spine_bottom_base $band2_bottom
+
+    # The deep revision pays for the strip from the south and north channels
+    # too, which the base revision's global routes use at less than half of
+    # their horizontal tracks: rows r1 and r2 move down and row r3 up by
+    # deep_room, two steps of the macro grid, and the die and the notch stay
+    # where the base revision's rows put them. Band 2 is then 27.6 um taller
+    # in the west leg and 13.8 um under the notch. With the strip taken from
+    # band 2 alone, the zoom transform no longer fitted under the notch, and
+    # its wires in the west leg's band 2 overflowed the global routes (runs
+    # R25 and R26).
+    if {$deepening > 0} {
+        set room [expr {$::rule(deep_room)}]
+        foreach key {row1 row2 band2_bottom} {
+            set $key [expr {round(([set $key] - $room) * 1000) / 1000.0}]
+        }
+        set row3 [expr {round(($row3 + $room) * 1000) / 1000.0}]
+    }
 
     # The deep revision lowers the east half of row r2 by the band 1 share of
     # the strip, so both bands give up area under the notch.
@@ -161,6 +180,7 @@ proc outline_of {band1 band2 extra_rows deepening} {
     dict set shape row2         $row2
     dict set shape row3         $row3
     dict set shape band2_bottom $band2_bottom
+    dict set shape spine_bottom_base $spine_bottom_base
     dict set shape notch_bottom $notch_bottom
     dict set shape core_top     $core_top
     dict set shape die_height   $die_height
@@ -290,6 +310,7 @@ foreach {key value} [list \
     base_notch_bottom [dict get $base notch_bottom] deep_notch_bottom [dict get $deep notch_bottom] \
     column0 $column(0) column1 $column(1) column2 $column(2) column3 $column(3) \
     row1 $row1 row2 $row2 row2_east [dict get $this row2_east] row3 $row3 spine_bottom $band2_bottom \
+    base_spine_bottom [dict get $base spine_bottom_base] \
     east_split [expr {$column(2) - $facing / 2.0}] \
     edge_channel $edge facing_channel $facing \
     south_channel $::column_geometry(south) north_channel $::column_geometry(north)] {

@@ -49,8 +49,10 @@ set half_pin [expr {$::pin(length) / 2.0}]
 # West: record input and core clock
 # -----------------------------------------------------------------------------
 
-# clk_core enters at the middle of the spine, where its tree root sits.
-set spine_middle [expr {($outline(spine_bottom) + $outline(base_notch_bottom)) / 2.0}]
+# clk_core enters at the middle of the spine, where its tree root sits. The
+# west and east pins are placed from the base revision's spine, since the
+# deep revision lowers its row r2 (outline.tcl) and keeps these pins.
+set spine_middle [expr {($outline(base_spine_bottom) + $outline(base_notch_bottom)) / 2.0}]
 set west_pins [concat [bus rec_tdata 16] rec_tvalid rec_tlast clk_core rst_core_n rec_tready]
 place_vertical_edge $west_pins $half_pin $spine_middle 4
 
@@ -60,7 +62,7 @@ place_vertical_edge $west_pins $half_pin $spine_middle 4
 
 # The band is the part of the spine that both revisions keep, so the pins
 # take every second track.
-set east_middle [expr {($outline(spine_bottom) + $outline(deep_notch_bottom)) / 2.0}]
+set east_middle [expr {($outline(base_spine_bottom) + $outline(deep_notch_bottom)) / 2.0}]
 set east_pins [concat [bus plane_tdata 32] plane_tvalid plane_tready plane_tlast plane_tuser]
 place_vertical_edge $east_pins [expr {$outline(die_width) - $half_pin}] $east_middle 2
 
