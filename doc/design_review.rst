@@ -13,7 +13,8 @@ it. A second reading of the plan and the requirements added cases S1 to S5,
 and a reading of the specification's droop correction after the RTL freeze
 added S6. Before the first run of the banded floorplans for the 42% outline,
 their floorplan section was read from the requirements and that section
-alone, which added S7 to S12. The findings, their fixes and the test or run that covers each are
+alone, which added S7 to S12, and before the first run of the deep revision's
+channel room a reading of the same kind added S13 to S20. The findings, their fixes and the test or run that covers each are
 listed in the following table. Run names are those of the testbench (``+test=NAME``), the
 formal proof and the flow.
 
@@ -202,3 +203,66 @@ formal proof and the flow.
      - None. The LEF places them on the macro's bottom edge on met4, next to
        addr0[1:0]; the floorplan section left them out of its list
      - Macro pins by query (wiring budget count)
+   * - S13
+     - The deep revision's south channel of 26.52 um takes the read-write
+       ports of the four banks in row r1, and the power stubs reach 16 um into
+       it
+     - High
+     - None to the outline. On R26's deep global routes the south channel's
+       worst cut used 46 of 101 horizontal tracks on met1 and met3, so 46 of
+       66 remain after the change. The stubs stand in four lanes per macro
+     - Run R27, deep global route (use by region)
+   * - S14
+     - The deep revision's north channel of 46.98 um is under the 60 um given
+       for the transform memories' write ports, and raising row r3 gains
+       nothing under the notch
+     - High
+     - The room from row r3 serves band 2 of the west leg, whose worst cut
+       needed 784 of 827 tracks on R26's deep routes. The north channel's
+       worst cut used 88 of 152 tracks there. The section now gives both
+       figures and the 60 um as the base revision's width
+     - Run R27, deep global route (use by region)
+   * - S15
+     - The section gives no window for the east pins, and a base pin above
+       1226.72 um cannot keep its position in the deep revision
+     - High
+     - None to the pins. They are centred between 966.00 um and 1226.72 um,
+       every second track, and the floorplan check fails an east pin outside
+       that window. The section now gives the window
+     - Floorplan check (pins by edge), pin list comparison
+   * - S16
+     - The starting utilization misses the specified 42%, and the attempts at
+       42% are given without their overflow
+     - High
+     - None. The miss stays listed with its figures, and the section now gives
+       the three arrangements' global-route overflow
+     - Pending list (starting utilization), runs P6 to P8
+   * - S17
+     - The deep revision's band densities are not given
+     - Medium
+     - The outline table gives them (band 1 38.2%, spine 40.1%)
+     - Floorplan check of the deep revision (band densities)
+   * - S18
+     - The wiring budget counts the nets across row r2 only, and the column
+       channels at row r1 carry the banks' read-write buses to band 1
+     - Medium
+     - Open. The nets across row r1 are not counted
+     - None
+   * - S19
+     - Figures needed to recheck the outline are missing (macro size,
+       margins, notch width, the rounding of row r2's drop), and the base
+       spine under the notch is given two ways
+     - Low
+     - The section gives the macro size, the margins, the notch width, the
+       share and its rounding, and the spine's height in the west and under
+       the notch
+     - Floorplan check (outline)
+   * - S20
+     - The section gives no strap pitch and width and no share of the IR
+       drop limit, so the drop to an SRAM through its stubs cannot be
+       estimated from it
+     - Medium
+     - None to the section. The integration notes give the grid, and the
+       sign-off IR drop analysis of each revision includes the SRAMs at 8 mW
+       each
+     - Sign-off IR drop (base R25: VPWR 0.894%, VGND 0.886%)

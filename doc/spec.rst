@@ -528,17 +528,29 @@ held at 45% during placement, the spine at 39%, and the column, south and
 north channels are held at 20%. In the deep revision the notch's south edge
 moves down by 4% of the block height, rounded up to whole rows, over the
 notch's full width, and the east half of row r2 is lowered by band 1's share
-of that strip in steps of the 6.9 um macro grid. The deep revision also takes
-room from the south and north channels, whose horizontal tracks the base
-revision's global routes use at less than half: rows r1 and r2 move down and
-row r3 moves up by 13.8 um, two steps of the macro grid, while the die, the
-notch and the pins stay where the base revision's rows put them. Band 2 is then
-27.6 um taller than the base revision's in the west leg, and under the notch
-it gives up 45.8 um of the base revision's 334.2 um instead of 59.6 um. Without this room, the zoom transform no
-longer fitted under the notch and was packed into band 2 of the west leg, where
-the global routes overflowed. The same scripts build both revisions from the
-notch depth alone. The derived sizes are given in the following table, from
-the synthesis of run S4 (484,083 um2 of cells).
+of the banded cell area (19%) of that strip, rounded to the nearest step of
+the 6.9 um macro grid.
+
+The deep revision also takes a fixed room of 13.8 um, two steps of the macro
+grid, from the south and north channels: rows r1 and r2 move down and row r3
+moves up by that room, while the die, the notch and the pins stay where the
+base revision's rows put them. Lowering row r2 gives band 2 13.8 um under the
+notch, and with row r3 raised band 2 in the west leg is 27.6 um taller than the
+base revision's. Without this room the zoom transform no longer fitted under
+the notch and was packed into band 2 of the west leg, whose worst cut on the
+global routes then needed 784 of 827 horizontal tracks on met1 and met3. On
+the same routes the worst cut of the south channel used 46 of 101 such tracks
+and that of the north channel 88 of 152, so after the change they have 66 and
+117 tracks. The 60 um of the north channel and the 40 um of the south channel
+are the base revision's widths.
+
+The readout pins on the east edge are centred between the base revision's
+spine bottom (966.00 um) and the deep revision's notch edge (1226.72 um), the
+window that both revisions keep. The same scripts build both revisions from
+the notch depth and the room. The derived sizes are given in the following
+table, from the synthesis of run S4 (484,083 um2 of cells). The SRAMs are
+683.10 x 416.54 um, and the core lies 4.60 um inside the die's west and east
+edges and 5.44 um inside its south and north edges.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -555,9 +567,15 @@ the synthesis of run S4 (484,083 um2 of cells).
    * - South and north channel height
      - 40.32 and 60.78 um
      - 26.52 and 46.98 um
+   * - Notch width at the die edge
+     - 1486.72 um
+     - 1486.72 um
    * - Band 1 and spine height
-     - 87.16 and 335.56 um
+     - 87.16 and 335.56 um in the west, 87.16 and 334.16 um under the notch
      - 87.16 and 363.16 um in the west, 73.36 and 288.32 um under the notch
+   * - Starting density of band 1 and the spine
+     - 35.2% and 39.0%
+     - 38.2% and 40.1%
    * - Starting utilization
      - 27.64%
      - 29.48%
@@ -566,7 +584,7 @@ Starting utilization is the synthesized cell area over the core area less the
 macros. It misses the specified 42%. Three arrangements were built at 42% in
 the same scripts (flow/floorplans.tcl: slots, views and bands), each with
 every unit held in one band and a bounding box within 4,710,000 um2, and none
-routed: the ten SRAMs leave the logic about 29% of the core, and at 42% the
+routed (global-route overflow of 360,653, 330,722 and 62,815 units): the ten SRAMs leave the logic about 29% of the core, and at 42% the
 logic's wires need more met1 and met2 than the bands hold. The runs are
 recorded with the floorplan runs.
 
