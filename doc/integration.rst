@@ -19,7 +19,7 @@ met4 supply straps from its own met5 grid, and routes over it on met5 only.
 
 The block is not signed off. Every figure below that is measured on a layout
 stands in the tables of section 10, one table for each revision, and names
-the run whose layout it was measured on: run R18 for the base revision and
+the run whose layout it was measured on: run R25 for the base revision and
 run R17 for the deep revision. Those tables are refreshed from the final
 layouts, and the rest of this document holds only figures of the design.
 
@@ -360,9 +360,10 @@ The SRAMs are not tested by scan, and the block has no memory test.
 The following items are open for the chip. The block's own open items with
 their figures stand in ``signoff/pending``.
 
-- The block does not pass sign-off. Setup at ss misses on the main view's
-  clock-gate enable, and routing, DRC, LVS and antennas are not clean in
-  either revision (``signoff/pending``).
+- The block does not pass sign-off. In the base revision (run R25) setup at
+  ss misses on the readout port's path from plane_tready, and in the deep
+  revision (run R17) routing, DRC, LVS and antennas are not clean either
+  (``signoff/pending``).
 - The SRAMs have a typical view only (TT, 1.8 V, 25 C), used at every corner
   with a wider derate of 10%. Every timing and power figure through an SRAM is
   an estimate, and so is every model arc that passes one.
