@@ -85,7 +85,7 @@ FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,config.mk floorplans.tcl outline.tcl 
                   keepouts.tcl pdn.tcl grid_pins.tcl grid_check.tcl)
 PLACE_HOOKS     = $(FLOW_DIR)/place.mk $(FLOW_DIR)/unit_seed.tcl $(FLOW_DIR)/unit_tiles.tcl $(FLOW_DIR)/unit_hold.tcl $(FLOW_DIR)/scan_stitch.tcl \
                   $(FLOW_DIR)/notch.tcl
-LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl \
+LEGALIZE_HOOKS  = $(FLOW_DIR)/place.mk $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/pre_legalize.tcl $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/place_repair.tcl \
                   $(FLOW_DIR)/reset_tree.tcl
 
 SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(FLOW_DIR)/config.mk \

@@ -17,5 +17,5 @@ export GLOBAL_PLACEMENT_ARGS  = -overflow 0.22
 
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/unit_seed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/unit_hold.tcl
-export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/pre_legalize.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

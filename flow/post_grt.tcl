@@ -71,11 +71,24 @@ check_placement -verbose
 # Antennas
 # -----------------------------------------------------------------------------
 
+# The diodes are placed without the table cells' padding, and once stood one
+# site from a padded cell, which failed the placement check (DPL-0011, probe
+# on R25's placement). A placement that fails it is legalized again.
+proc legalize_diodes {} {
+    if {[catch {check_placement}]} {
+        global_route -start_incremental
+        source $::env(FLOW_DIR)/pre_legalize.tcl
+        detailed_placement
+        global_route -end_incremental
+        check_placement -verbose
+    }
+}
+
 # Diodes go in while the nets are global routes, so that detailed routing
 # wires them with everything else. The margin of 30% leaves room for the
 # detours that detailed routing adds in the congested spine.
 repair_antennas -iterations 5 -ratio_margin 30
-check_placement
+legalize_diodes
 estimate_parasitics -global_routing
 report_repair "after antenna repair, [expr {[clock seconds] - $start}] s" $repair_report
 
@@ -117,7 +130,7 @@ report_repair "after repair following the diodes, [expr {[clock seconds] - $star
 
 if {[check_antennas] > 0} {
     repair_antennas -iterations 2 -ratio_margin 30
-    check_placement
+    legalize_diodes
     estimate_parasitics -global_routing
     report_repair "after the last antenna round, [expr {[clock seconds] - $start}] s" $repair_report
 }
