@@ -156,6 +156,59 @@ and the sign-off run follow in the same clone. The slew margin of 20% made round
 ECO (2,310 cells and 6,450 nets against 569 and 1,102), and its route
 did not reach zero in 21 rounds where R25's did in 17.
 
+Round 2's route and its antenna round ended at 127 router violations, and
+the flow's closing report on its extraction read setup at ss -0.47 ns on
+rec_tready's port path. The final step ended at 00:43 UTC. The sign-off run
+(``make signoff-revision-base``, four jobs on cores 0 to 6) was stopped by
+the end of the session during its first items, and ran again from 00:56 to
+01:34 UTC on 28 December:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zoomraster-base (not signed off): 21 passed; failed: routing,
+   drc, lvs; open: slack, clocks, electrical, rebuilt, goals
+
+.. list-table:: Sign-off of R26's base layout against R25's
+   :header-rows: 1
+
+   * - Item
+     - R25
+     - R26
+   * - Setup at ss (worst path)
+     - -0.617 ns (plane_tready to plane_tdata[20])
+     - -0.289 ns (rec_tvalid to rec_tready, 1 endpoint)
+   * - Hold at ff
+     - +0.074 ns
+     - +0.071 ns
+   * - Routing, DRC, LVS
+     - clean
+     - 59 rule faults and 2 shorts in the router's check, 17 DRC faults,
+       376 wire contacts with SRAM inner met1 and 1 short in LVS
+   * - Antennas
+     - clean
+     - clean
+   * - Slew / capacitance pins over at ss
+     - 750 / 2
+     - 179 / 2 (worst at clkbuf_leaf_0 of the ungated tree, 2.106 ns)
+   * - clk_core insertion at ss, skew
+     - 1.985 to 7.120 ns, 1.765 ns
+     - 2.432 to 8.384 ns, 1.588 ns
+   * - Port-register skew at ss
+     - 0.958 ns
+     - 0.808 ns (19 of 108 port registers)
+   * - Cell area, final utilization
+     - 654,329 um2, 37.36%
+     - 666,249 um2, 38.05%
+
+Every routing, DRC and LVS fault lies on one net,
+``main_view/bank3/net3145``, the output of the repair buffer ``wire3146``,
+which runs up the east edge of ``main_view/hist_memory0`` (x = 522.8 to
+525.9 um, y = 551 to 964 um) on met1 to met3 and touches the macro's inner
+met1 and the supply rings there. It is one of the nets that the two ECO
+rounds routed again. The slew margin of round 1 cut the slew misses from
+750 to 179, and those left are on the tree builder's upper clock nets. R26's
+base layout is not clean, and R25's stays the base revision's last sign-off.
+
 4. Probe P22: a second ECO round on R25's base layout
 =====================================================
 

@@ -103,3 +103,5 @@ P23,base,5_1_grt with the ungated tree's upper levels rebuilt (skew at ss 0.928 
 P23,base,5_1_grt with all three trees rebuilt (skew at ss 0.669 ns; latest sink 7.349 ns; no clock net over the slew limit),0.049,,0.151,0,,
 P24,deep,5_1_grt on R26's deep placement with the ungated tree rebuilt (skew at ss 1.718 ns; insertion 2.328 to 8.307 ns),-0.137,-0.137,0.108,0,,
 P24,deep,5_1_grt first global route with all three trees rebuilt (P24b; stopped by GRT-0116; met3 69 met4 41 met1 1 met2 1),,,,112,,
+R26,base,5_5_eco route and antenna round (ECO round 2),,,,,127 router,
+R26,base,sign-off of 6_final (SIGNOFF FAIL: routing drc lvs on main_view/bank3/net3145 along hist_memory0; open: slack clocks electrical),-0.289,-0.289,0.071,,59 rules + 2 shorts,666249
