@@ -105,3 +105,11 @@ P24,deep,5_1_grt on R26's deep placement with the ungated tree rebuilt (skew at 
 P24,deep,5_1_grt first global route with all three trees rebuilt (P24b; stopped by GRT-0116; met3 69 met4 41 met1 1 met2 1),,,,112,,
 R26,base,5_5_eco route and antenna round (ECO round 2),,,,,127 router,
 R26,base,sign-off of 6_final (SIGNOFF FAIL: routing drc lvs on main_view/bank3/net3145 along hist_memory0; open: slack clocks electrical),-0.289,-0.289,0.071,,59 rules + 2 shorts,666249
+R27,base,5_1_grt after the last antenna round (upper clock levels rebuilt; slew margin 20% at global route; leaf groups spread 2.623 to 1.915 ns),0.045,0,0.150,0,,
+R27,base,5_2_route rounds 0 to 20 (1 h 45 min; 7 threads),,,,,61532 / 36089 / 32449 / 11761 / 5471 / 3404 / 2188 / 1497 / 1073 / 955 / 369 / 219 / 124 / 121 / 72 / 40 / 3 / 2 / 2 / 2 / 1 router,
+R27,base,5_4_eco ECO round 1 (no margin; 90 antenna nets; 219 cells; 141 nets) route and three antenna rounds,0.01,,,,11 router,
+R27,deep,5_1_grt after the last antenna round (band 2 room 13.8 um from the south and north channels; leaf groups spread 1.428 to 0.598 ns),0.166,0,0.145,0,,
+R27,deep,5_2_route rounds 0 to 20 (7 threads),,,,,59156 / 35560 / 33614 / 12784 / 6261 / 3362 / 2240 / 1746 / 1398 / 1168 / 442 / 144 / 45 / 40 / 40 / 40 / 12 / 12 / 10 / 10 / 10 router,
+R27,deep,5_4_eco ECO round 1 (no margin; 84 antenna nets; 257 cells; 179 nets) route and antenna rounds,,,,,1 router,
+P25,base,port registers toward the mean arrival on R27's base 5_1_grt (one session; 108 port registers -0.552..+0.374 to -0.271..+0.319 ns at ss),0.018,,0.150,,,
+P26,base,5_1_grt with the record port beside its pins and P25's step (stopped by GRT-0232 after the slew repair; markers at x 1332-1339 um in band 2's west-leg hot cut),,,,3,,

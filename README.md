@@ -27,14 +27,25 @@ antenna round) and was stopped, so the deep revision's last final layout
 and sign-off stay R17's (`runs/full_pass_third.rst`). The runs from R17 to
 R24 are summed up in `runs/history.rst`.
 
-The flow now balances the clock's leaf groups again on the global routes,
-pads the sine and twiddle tables' cells, and runs the ECO in two rounds
-with a slew margin of 20%, reading the SDC after the extracted parasitics
-(probe P22). Run R26 (`runs/full_pass_eighth.rst`) is the first full pass
-with these: its base detailed route ended at 4 violations after 21 rounds
-(R25: 33) and was in its ECO at the time of this commit; its deep global
-route stopped with 55 units of overflow (met3 44, met4 10, met2 1) in the
-west leg and the spine.
+Run R26 (`runs/full_pass_eighth.rst`) took the base revision to sign-off
+with a slew margin of 20% in the ECO's first round: that round touched
+2,310 cells and routed 6,450 nets again, its route did not come clean, and
+sign-off read **SIGNOFF FAIL** (59 routing faults and 2 shorts on one ECO
+net along an SRAM's edge, setup at ss -0.289 ns on rec_tready), so R25
+stays the base revision's reference.
+
+The flow now rebuilds the upper levels of clk_core's three trees from their
+leaves' positions, takes the 20% slew margin in the global-route repair
+(the ECO repairs to the limits in its first round and with 12% in its
+second), and gives the deep revision 13.8 um more of band 2 from its south
+and north channels (design review S13 to S20). Run R27
+(`runs/full_pass_ninth.rst`) is the first full pass with these. Both
+revisions' global routes ended without overflow (R26's deep: 55 units),
+with setup at ss +0.045 ns (base) and +0.166 ns (deep) and hold at ff
++0.150 and +0.145 ns; the detailed routes ended at 1 (base) and 10 (deep)
+violations after 21 rounds. The base revision's first ECO round touched 219
+cells and routed 141 nets again. R27 was in its ECO at the time of this
+commit.
 
 What stands open, each with its figure in the table and in
 `signoff/pending`:
@@ -47,11 +58,11 @@ What stands open, each with its figure in the table and in
   against 0.5 ns), its clock-pin slew (203.91 ps at tt against 150 ps) and
   its worst slews (2.791 ns at ss at the leaf buffers under a second-level
   buffer that the tree builder placed up to 1.9 mm from its leaves). The
-  balance on the global routes depends on the tree it is given (R26's tree:
-  spread 2.301 to 1.443 ns). Probe P23 rebuilds the tree's upper levels
-  from the leaves' positions: on the global routes the skew at ss fell from
-  2.014 to 0.928 ns, and no upper net of the ungated tree breaks the slew
-  limit; it is not in the flow yet.
+  balance on the global routes depends on the tree it is given. With the
+  upper levels rebuilt from the leaves (in the flow from R27), R27's base
+  global routes read insertion 2.167 to 7.874 ns and skew 1.214 ns at ss.
+  Probe P25 brings the port registers to within 0.32 ns of the mean arrival
+  on those routes; it stands on the branch `r28`, not in the flow.
 - The starting utilization and the die: the ten SRAMs block met1 to met4
   over 71% of the core, and no outline at the specified 42% routed globally
   (runs P6 to P13), so the spine outline starts at 27.64% (base) and 29.48%
