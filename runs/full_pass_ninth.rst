@@ -201,6 +201,71 @@ at ss +0.01 ns at rec_tready and 15 slew violations. Round 2, with the
 margin of 12%, found 83 slew violations, resized 65 cells and placed 1
 buffer, touched 66 cells and routed 243 nets again.
 
+Round 2's route ended at 1 violation after 21 rounds (2,359 / 794 / 634 /
+363 / 207 / 167 / 153 / 145 / 137 / 82 / 43 / 43 / 1 ... 1). Its antenna
+check found 3 nets over the rule, and after their diodes and one more route
+none was over and one router violation was left: the met1 short between
+``zoom_view/transform/twiddle/_0639_`` and VGND at (1,755.5, 1,049.9) um,
+which every route since round 1's had kept, where one of the net's met1
+wires crosses the supply rail beside the twiddle table's padded cells. On
+its own extraction setup at ss read +0.01 ns at rec_tready, with 10 slew
+violations. The final step ended at 05:50 UTC, and the sign-off run
+(``make signoff-revision-base``, four jobs on cores 7 to 13) followed.
+
+.. list-table:: Sign-off of R27's base layout against R25's and R26's
+   :header-rows: 1
+
+   * - Item
+     - R25
+     - R26
+     - R27
+   * - Setup at ss / tt / ff
+     - -0.617 / +2.651 / +2.767 ns
+     - -0.289 ns at ss
+     - -0.039 / +2.023 / +2.379 ns
+   * - Worst setup path at ss
+     - plane_tready to plane_tdata[20], 7 endpoints
+     - rec_tvalid to rec_tready, 1 endpoint
+     - zoom_view/transform stage_delay[2] to imag_partial[48], 2 endpoints
+   * - Hold at ss / tt / ff
+     - +0.501 / +0.150 / +0.074 ns
+     - +0.071 ns at ff
+     - +0.347 / +0.188 / +0.089 ns
+   * - Routing, LVS
+     - clean
+     - 59 rule faults and 2 shorts, 376 SRAM-edge contacts
+     - 1 short (twiddle/_0639_ to VGND), no SRAM-edge contact
+   * - Antennas, IR drop, equivalence
+     - pass
+     - pass
+     - pass
+   * - Slew / capacitance pins over at ss
+     - 750 / 2
+     - 179 / 2
+     - 18 / 0 (worst main_view/cic_q/_3852_/D, 1.071 ns), none at tt or ff
+   * - Port-register skew at ss
+     - 0.958 ns
+     - 0.808 ns
+     - 0.658 ns (4 of 108; zoom bank3 write_count[5], a chain end, at 6.626 ns against a mean of 7.285 ns)
+   * - Clock-pin slew at tt
+     - 203.91 ps on 16 pins
+     - 183.89 ps on 10 pins
+     - 197.84 ps on 10 pins
+   * - Port buffers
+     - pass
+     - pass
+     - scan_in[5] meets its chain head's SCD pin with no buffer
+
+The slew margin at the global route took the pins over the slew limit at
+ss from 179 to 18 and cleared capacitance. The port-buffer item fails
+because the scan stitch connects each scan_in pin straight to its chain
+head's SCD pin: in R25 and R26 a hold buffer stood on every such net, and
+in R27 none was needed on scan_in[5]. Branch ``r28`` puts a buffer beside
+each scan_in pin (commit e160b70, not yet run in the flow). The setup miss
+lies inside the zoom transform, 0.04 ns, where the flow's extraction read
++0.01 ns at worst. The port-register skew's 4 are chain ends on leaves that
+P25's step moves.
+
 The deep revision's round 1 found 84 nets over the antenna rule (249
 diodes), 6 slew violations and 1 setup endpoint, rec_tready at -0.060 ns at
 ss, which two resized cells and one clone took to +0.081 ns. It touched 257

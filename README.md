@@ -40,12 +40,15 @@ leaves' positions, takes the 20% slew margin in the global-route repair
 second), and gives the deep revision 13.8 um more of band 2 from its south
 and north channels (design review S13 to S20). Run R27
 (`runs/full_pass_ninth.rst`) is the first full pass with these. Both
-revisions' global routes ended without overflow (R26's deep: 55 units),
-with setup at ss +0.045 ns (base) and +0.166 ns (deep) and hold at ff
-+0.150 and +0.145 ns; the detailed routes ended at 1 (base) and 10 (deep)
-violations after 21 rounds. The base revision's first ECO round touched 219
-cells and routed 141 nets again. R27 was in its ECO at the time of this
-commit.
+revisions' global routes ended without overflow (R26's deep: 55 units).
+**R27's base layout** reached sign-off with setup at ss -0.039 ns (2
+endpoints inside the zoom transform), hold met at every corner, 18 pins
+over the slew limit at ss (R25: 750) and none over capacitance, and one
+routing short (a twiddle-table net to VGND, which every ECO route kept), so
+routing, DRC and LVS fail on that short, and port buffers on scan_in[5].
+R27's deep final layout has 13 router violations in the zoom view's sine
+table and transform (R17: 1,941), and its sign-off was running at the time
+of this commit.
 
 What stands open, each with its figure in the table and in
 `signoff/pending`:
@@ -81,9 +84,9 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed and extracted | 0 or more | base ss -0.617 ns (7 endpoints, from the input plane_tready), tt +2.651 ns, ff +2.767 ns (R25); deep ss -17.234 ns (98 endpoints), tt -3.531 ns, ff +2.612 ns (R17) | R25 and R17, signoff |
-| Setup, shift | 0 or more | base ss +17.466 ns (R25); deep ss +9.926 ns (R17) | R25 and R17, signoff |
-| Hold at ss, tt and ff, both modes | 0 or more | base +0.501 / +0.150 / +0.074 ns (R25); deep +0.329 / +0.119 / +0.033 ns (R17) | R25 and R17, signoff |
+| Setup, func, routed and extracted | 0 or more | base ss -0.039 ns (2 endpoints inside the zoom transform), tt +2.023 ns, ff +2.379 ns (R27; R25: ss -0.617 ns from the input plane_tready); deep ss -17.234 ns (98 endpoints), tt -3.531 ns, ff +2.612 ns (R17) | R27, R25 and R17, signoff |
+| Setup, shift | 0 or more | base ss +16.332 ns (R27); deep ss +9.926 ns (R17) | R27 and R17, signoff |
+| Hold at ss, tt and ff, both modes | 0 or more | base +0.347 / +0.188 / +0.089 ns (R27); deep +0.329 / +0.119 / +0.033 ns (R17) | R27 and R17, signoff |
 | Recovery and removal | 0 or more | base recovery at ss +3.974 ns, removal at ff +0.359 ns (R25); deep recovery at ss +2.417 ns (R17) | R25 and R17, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 27.64%, deep 29.48%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | R23 floorplan; P6, P7, P13 |
 | Final utilization (cells over the core less macros) | at most 70% | base 37.36% (R25); deep 39.14% (R17) | R25 and R17, make utilization |
@@ -98,12 +101,12 @@ Each figure names the run that made it (records in `runs/`).
 | Gate-level bench, synthesized and final netlists | pass | pass (R25 base; R17 both revisions) | R25 and R17, signoff gatesim |
 | Equivalence of the final netlist | proved | proved (R25 base; R17 both revisions) | R25 and R17, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
-| Routing on met1 to met4 | clean | base clean, 0 open nets (R25); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R25 and R17, signoff routing |
-| DRC, LVS | clean | base clean in both (R25); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R25 and R17, signoff |
+| Routing on met1 to met4 | clean | base 1 short, twiddle/_0639_ to VGND on met1 (R27; R25 clean); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R27 and R17, signoff routing |
+| DRC, LVS | clean | base LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
 | Antennas | clean | base clean (R25); deep 127 nets (R17) | R25 and R17, signoff |
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.985 to 7.120 ns, skew 1.765 ns over registers and SRAM pins (R25); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R25 and R17, make clock-tree |
-| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.958 ns at ss, 0.594 ns at tt, 203.91 ps at tt on 16 pins (R25); deep 0.248 ns, 131.1 ps (R17) | R25 and R17, signoff clocks |
-| Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 750 pins at ss, 37 at tt, 7 at ff (worst 2.791 ns at ss, at clock leaf buffers), capacitance over at 2 pins at ss (R25); deep 3,140 and 34 pins (R17) | R25 and R17, signoff electrical |
+| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.658 ns at ss (4 of 108), 197.84 ps at tt on 10 pins (R27; R25: 0.958 ns, 203.91 ps); deep 0.248 ns, 131.1 ps (R17) | R27 and R17, signoff clocks |
+| Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 18 pins at ss (worst 1.071 ns), none at tt or ff, no capacitance over; scan_in[5] without a port buffer (R27; R25: 750 pins at ss); deep 3,140 and 34 pins (R17) | R27 and R17, signoff electrical |
 | Static IR drop | 3% per rail | base 0.89% (16.1 mV, R25); VPWR 0.82%, VGND 0.89% in both revisions (R17) | R25 and R17, signoff ir |
 | Die bounding box | at most 4,710,000 um2 | 3002.42 x 1784.32 um, 5,357,278 um2 (R17: 3002.42 x 1778.88 um) | R23 floorplan |
 | Global-route overflow after the tree and repair | 0 | 0 in both revisions | R23 |
