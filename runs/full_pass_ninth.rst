@@ -235,6 +235,10 @@ violations. The final step ended at 05:50 UTC, and the sign-off run
      - clean
      - 59 rule faults and 2 shorts, 376 SRAM-edge contacts
      - 1 short (twiddle/_0639_ to VGND), no SRAM-edge contact
+   * - DRC (the kit's deck)
+     - clean
+     - 17 markers
+     - clean
    * - Antennas, IR drop, equivalence
      - pass
      - pass
@@ -256,7 +260,16 @@ violations. The final step ended at 05:50 UTC, and the sign-off run
      - pass
      - scan_in[5] meets its chain head's SCD pin with no buffer
 
-The slew margin at the global route took the pins over the slew limit at
+The verdict, from 05:51 to 06:30 UTC:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zoomraster-base (not signed off): 22 passed; failed: routing,
+   lvs; open: slack, clocks, electrical, rebuilt, goals
+
+Gate-level simulation, mutants, IR drop, antennas and equivalence passed,
+and the final utilization was 38.38% (672,022 um2 of cells). The layout
+picture is ``runs/zoomraster_base_r27_final.png``. The slew margin at the global route took the pins over the slew limit at
 ss from 179 to 18 and cleared capacitance. The port-buffer item fails
 because the scan stitch connects each scan_in pin straight to its chain
 head's SCD pin: in R25 and R26 a hold buffer stood on every such net, and

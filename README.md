@@ -15,8 +15,9 @@ revisions (`base` and `deep`) from one netlist.
 final step). The SRAMs are grey, and blue shows the density of standard
 cells. The notch is at the north-east corner.*
 
-**The design is not signed off.** The last sign-off runs are R25's
-(`runs/full_pass_seventh.rst`): the base revision's final layout gives
+**The design is not signed off.** The newest base layout at sign-off is
+R27's (below), which fails on one routing short. The last verdict without a
+failure is R25's (`runs/full_pass_seventh.rst`): the base revision's final layout gives
 **SIGNOFF OPEN** with its setup miss (ss -0.617 ns on 7 paths from the
 input `plane_tready`) on the pending list, 25 checks passed; open are
 slack, clocks, electrical, the committed views (rebuilt) and the die goal.
@@ -45,7 +46,8 @@ revisions' global routes ended without overflow (R26's deep: 55 units).
 endpoints inside the zoom transform), hold met at every corner, 18 pins
 over the slew limit at ss (R25: 750) and none over capacitance, and one
 routing short (a twiddle-table net to VGND, which every ECO route kept), so
-routing, DRC and LVS fail on that short, and port buffers on scan_in[5].
+routing and LVS fail on that short (**SIGNOFF FAIL**, 22 checks passed, DRC
+among them), and port buffers fail on scan_in[5].
 R27's deep final layout has 13 router violations in the zoom view's sine
 table and transform (R17: 1,941), and its sign-off was running at the time
 of this commit.
@@ -102,7 +104,7 @@ Each figure names the run that made it (records in `runs/`).
 | Equivalence of the final netlist | proved | proved (R25 base; R17 both revisions) | R25 and R17, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
 | Routing on met1 to met4 | clean | base 1 short, twiddle/_0639_ to VGND on met1 (R27; R25 clean); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R27 and R17, signoff routing |
-| DRC, LVS | clean | base LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
+| DRC, LVS | clean | base DRC clean, LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
 | Antennas | clean | base clean (R25); deep 127 nets (R17) | R25 and R17, signoff |
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.985 to 7.120 ns, skew 1.765 ns over registers and SRAM pins (R25); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R25 and R17, make clock-tree |
 | Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.658 ns at ss (4 of 108), 197.84 ps at tt on 10 pins (R27; R25: 0.958 ns, 203.91 ps); deep 0.248 ns, 131.1 ps (R17) | R27 and R17, signoff clocks |
