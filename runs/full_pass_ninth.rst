@@ -290,6 +290,41 @@ nets at (1,227.0, 1,042.9) um. On its own extraction setup at ss read
 -0.20 ns at rec_tready, with 14 slew violations. Round 2 (margin 12%)
 found 93 slew violations, touched 88 cells and routed 319 nets again.
 
+The deep revision's round 2 route ended at 13 router violations after 21
+rounds (2,998 / 834 / 711 / 352 / 270 / 206 / 188 / 145 / 145 / 140 / 103 /
+78 / 60 / 59 / 59 / 47 / 46 / 46 / 22 / 19 / 13), with no net over the
+antenna rule: shorts and spacing faults on met1 and met2 among the zoom
+view's sine table (quarter_table) and transform, one of them to VGND. The
+final step ended at 06:07 UTC and the sign-off run followed on cores 0 to
+6. The items that it had judged when this record was written are given in
+the following table.
+
+.. list-table:: Sign-off of R27's deep layout, items judged by 06:36 UTC, against R17's
+   :header-rows: 1
+
+   * - Item
+     - R17
+     - R27
+   * - Setup at ss
+     - -17.234 ns (98 endpoints, the main view's clock-gate enable)
+     - -0.568 ns (1 endpoint, landing_valid to rec_tready)
+   * - Antennas
+     - 127 nets
+     - none (the pending row is now stale and was removed)
+   * - LVS
+     - 18 shorts, 7,888 SRAM-edge contacts
+     - 4 shorts on sine-table nets, no SRAM-edge contact
+   * - Slew pins over at ss
+     - 3,140, and 34 over capacitance
+     - 54 (worst plane_readout/wire2143/A, 1.057 ns), none over capacitance
+   * - Port-register skew at ss, clock-pin slew at tt
+     - 0.248 ns, 131.1 ps
+     - 0.675 ns (2 of 108), 229.31 ps on 5 pins
+
+Equivalence, placement, crossings, the bench, coverage, parasitics,
+corners, the constraints' checks and power passed. Routing, DRC, IR drop,
+gate-level simulation and mutants were still running.
+
 4. Probe P25: port registers near the mean clock arrival
 ========================================================
 

@@ -49,8 +49,11 @@ routing short (a twiddle-table net to VGND, which every ECO route kept), so
 routing and LVS fail on that short (**SIGNOFF FAIL**, 22 checks passed, DRC
 among them), and port buffers fail on scan_in[5].
 R27's deep final layout has 13 router violations in the zoom view's sine
-table and transform (R17: 1,941), and its sign-off was running at the time
-of this commit.
+table and transform (R17: 1,941). Its sign-off was running at the time of
+this commit: setup at ss -0.568 ns on the record port's path to rec_tready,
+no antenna violation, 4 LVS shorts on sine-table nets and no SRAM-edge
+contact (R17: 18 shorts, 7,888 contacts), and 54 pins over the slew limit
+at ss (R17: 3,140).
 
 What stands open, each with its figure in the table and in
 `signoff/pending`:
@@ -86,7 +89,7 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed and extracted | 0 or more | base ss -0.039 ns (2 endpoints inside the zoom transform), tt +2.023 ns, ff +2.379 ns (R27; R25: ss -0.617 ns from the input plane_tready); deep ss -17.234 ns (98 endpoints), tt -3.531 ns, ff +2.612 ns (R17) | R27, R25 and R17, signoff |
+| Setup, func, routed and extracted | 0 or more | base ss -0.039 ns (2 endpoints inside the zoom transform), tt +2.023 ns, ff +2.379 ns (R27; R25: ss -0.617 ns from the input plane_tready); deep ss -0.568 ns (1 endpoint, landing_valid to rec_tready, R27, other corners not yet read; R17: ss -17.234 ns on 98 endpoints, tt -3.531 ns, ff +2.612 ns) | R27, R25 and R17, signoff |
 | Setup, shift | 0 or more | base ss +16.332 ns (R27); deep ss +9.926 ns (R17) | R27 and R17, signoff |
 | Hold at ss, tt and ff, both modes | 0 or more | base +0.347 / +0.188 / +0.089 ns (R27); deep +0.329 / +0.119 / +0.033 ns (R17) | R27 and R17, signoff |
 | Recovery and removal | 0 or more | base recovery at ss +3.974 ns, removal at ff +0.359 ns (R25); deep recovery at ss +2.417 ns (R17) | R25 and R17, signoff |
@@ -105,7 +108,7 @@ Each figure names the run that made it (records in `runs/`).
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
 | Routing on met1 to met4 | clean | base 1 short, twiddle/_0639_ to VGND on met1 (R27; R25 clean); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R27 and R17, signoff routing |
 | DRC, LVS | clean | base DRC clean, LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
-| Antennas | clean | base clean (R25); deep 127 nets (R17) | R25 and R17, signoff |
+| Antennas | clean | base clean (R27); deep clean (R27; R17: 127 nets) | R27, signoff |
 | Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.985 to 7.120 ns, skew 1.765 ns over registers and SRAM pins (R25); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R25 and R17, make clock-tree |
 | Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.658 ns at ss (4 of 108), 197.84 ps at tt on 10 pins (R27; R25: 0.958 ns, 203.91 ps); deep 0.248 ns, 131.1 ps (R17) | R27 and R17, signoff clocks |
 | Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 18 pins at ss (worst 1.071 ns), none at tt or ff, no capacitance over; scan_in[5] without a port buffer (R27; R25: 750 pins at ss); deep 3,140 and 34 pins (R17) | R27 and R17, signoff electrical |
