@@ -259,6 +259,10 @@ violations. The final step ended at 05:50 UTC, and the sign-off run
      - pass
      - pass
      - scan_in[5] meets its chain head's SCD pin with no buffer
+   * - clk_core insertion and skew at ss (make clock-tree, sign-off's SPEF)
+     - 1.985 to 7.120 ns, 1.765 ns
+     - 2.432 to 8.384 ns, 1.588 ns
+     - 2.276 to 8.180 ns, 1.242 ns
 
 The verdict, from 05:51 to 06:30 UTC:
 

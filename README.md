@@ -109,7 +109,7 @@ Each figure names the run that made it (records in `runs/`).
 | Routing on met1 to met4 | clean | base 1 short, twiddle/_0639_ to VGND on met1 (R27; R25 clean); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R27 and R17, signoff routing |
 | DRC, LVS | clean | base DRC clean, LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
 | Antennas | clean | base clean (R27); deep clean (R27; R17: 127 nets) | R27, signoff |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 1.985 to 7.120 ns, skew 1.765 ns over registers and SRAM pins (R25); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R25 and R17, make clock-tree |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 2.276 to 8.180 ns, skew 1.242 ns over registers and SRAM pins (R27; R25: 1.985 to 7.120 ns, 1.765 ns); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R27 and R17, make clock-tree |
 | Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.658 ns at ss (4 of 108), 197.84 ps at tt on 10 pins (R27; R25: 0.958 ns, 203.91 ps); deep 0.248 ns, 131.1 ps (R17) | R27 and R17, signoff clocks |
 | Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 18 pins at ss (worst 1.071 ns), none at tt or ff, no capacitance over; scan_in[5] without a port buffer (R27; R25: 750 pins at ss); deep 3,140 and 34 pins (R17) | R27 and R17, signoff electrical |
 | Static IR drop | 3% per rail | base 0.89% (16.1 mV, R25); VPWR 0.82%, VGND 0.89% in both revisions (R17) | R25 and R17, signoff ir |
