@@ -326,8 +326,18 @@ the following table.
      - 0.675 ns (2 of 108), 229.31 ps on 5 pins
 
 Equivalence, placement, crossings, the bench, coverage, parasitics,
-corners, the constraints' checks and power passed. Routing, DRC, IR drop,
-gate-level simulation and mutants were still running.
+corners, the constraints' checks, power, IR drop and gate-level simulation
+passed. The run ended at 06:50 UTC:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zoomraster-deep (not signed off): 20 passed; failed: antenna,
+   clocks; open: routing, drc, lvs, slack, electrical, rebuilt, goals
+
+Antenna failed only on its stale pending row, and clocks on having none;
+both rows were corrected afterwards. Sign-off's router check found 12 rule
+faults and 5 shorts, and the kit's deck 5 m1.2 markers (R17: 1,941 and
+1,938), all in the zoom view's sine table and transform.
 
 4. Probe P25: port registers near the mean clock arrival
 ========================================================

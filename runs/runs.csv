@@ -114,3 +114,4 @@ R27,deep,5_4_eco ECO round 1 (no margin; 84 antenna nets; 257 cells; 179 nets) r
 P25,base,port registers toward the mean arrival on R27's base 5_1_grt (one session; 108 port registers -0.552..+0.374 to -0.271..+0.319 ns at ss),0.018,,0.150,,,
 P26,base,5_1_grt with the record port beside its pins and P25's step (stopped by GRT-0232 after the slew repair; markers at x 1332-1339 um in band 2's west-leg hot cut),,,,3,,
 R27,base,sign-off of 6_final (SIGNOFF FAIL: routing and lvs on one short twiddle/_0639_ to VGND; open: slack clocks electrical rebuilt goals; 22 passed),-0.039,-0.052,0.089,,1 short,672022
+R27,deep,sign-off of 6_final (SIGNOFF FAIL: antenna on a stale pending row and clocks; open: routing drc lvs slack electrical; 20 passed; 12 rule faults and 5 shorts in the sine table and transform),-0.568,-0.568,,,12 rules + 5 shorts,
