@@ -68,6 +68,15 @@ report_repair "after timing repair, [expr {[clock seconds] - $start}] s" $repair
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Port registers near the mean clock arrival
+# -----------------------------------------------------------------------------
+
+# After the timing repair, so that its setup guard sees repaired slack. The
+# hold that it takes is repaired after the diodes.
+source $::env(FLOW_DIR)/port_balance.tcl
+report_repair "after the port-register balance, [expr {[clock seconds] - $start}] s" $repair_report
+
+# -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
 
