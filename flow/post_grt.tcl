@@ -26,7 +26,7 @@ proc report_repair {title file} {
 
 # Repair reroutes each net that it changes, and the legalizer's moves are
 # rerouted after it. Neither reroute may leave an overflow, so an overflow
-# stops the stage. Timing repair stops after 1,000 iterations of setup and
+# stops the stage, and congestion_repair.rpt then holds its markers. Timing repair stops after 1,000 iterations of setup and
 # of hold, about 1 s each on the base revision; repair_design has no bound.
 estimate_parasitics -global_routing
 report_repair "global route, before repair" $repair_report
@@ -54,7 +54,7 @@ repair_design_margin
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_repair "after slew and capacitance repair, [expr {[clock seconds] - $start}] s" $repair_report
 
@@ -62,7 +62,7 @@ repair_timing_helper -max_iterations 1000
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_repair "after timing repair, [expr {[clock seconds] - $start}] s" $repair_report
 check_placement -verbose
@@ -126,13 +126,13 @@ repair_design_margin
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing_helper -max_iterations 1000
 global_route -start_incremental
 source $::env(FLOW_DIR)/pre_legalize.tcl
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_repair "after repair following the diodes, [expr {[clock seconds] - $start}] s" $repair_report
