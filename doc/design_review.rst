@@ -14,7 +14,8 @@ and a reading of the specification's droop correction after the RTL freeze
 added S6. Before the first run of the banded floorplans for the 42% outline,
 their floorplan section was read from the requirements and that section
 alone, which added S7 to S12, and before the first run of the deep revision's
-channel room a reading of the same kind added S13 to S20. The findings, their fixes and the test or run that covers each are
+channel room a reading of the same kind added S13 to S20, and before the
+first run with that room in both revisions another added S21 to S25. The findings, their fixes and the test or run that covers each are
 listed in the following table. Run names are those of the testbench (``+test=NAME``), the
 formal proof and the flow.
 
@@ -266,3 +267,45 @@ formal proof and the flow.
        sign-off IR drop analysis of each revision includes the SRAMs at 8 mW
        each
      - Sign-off IR drop (base R25: VPWR 0.894%, VGND 0.886%)
+   * - S21
+     - The south channel, now the narrowest at 26.52 um, takes the four row r1
+       banks' port 0, and its 46 of 66 tracks are scaled from a layout with
+       the wider channel
+     - High
+     - None before the run. The south channel's use is measured on the
+       global routes of the first run with the room, as S13 was for the deep
+       revision (R27 deep: 15 of 68 tracks at its worst cut)
+     - Probe P27, global route (use by region)
+   * - S22
+     - No routing result is given for either revision with the room, and the
+       spine under the deep notch holds about 714 tracks against the 784
+       that the deep revision's worst west-leg cut needed
+     - Medium
+     - The cuts compare different regions. R27's deep global route with the
+       room ended without overflow, with the west-leg cut at 820 of 894
+       tracks and the cut under the notch at 574 of 708
+     - Run R27 deep, probe P27
+   * - S23
+     - The readout window is tied to a spine bottom of 966.00 um, which the
+       room moves to 952.20 um, and the channel widths read 40 and 60 um
+       where the table implies 40.32 and 60.78 um
+     - Medium
+     - The section names the window's bottom as the spine bottom without
+       the room and gives both channels' widths before the room
+     - Floorplan check (pins by edge)
+   * - S24
+     - The starting utilization misses 42%, the spine's density rule is
+       exceeded in the deep revision, and the power figures for the stubs
+       are not in the section
+     - Medium
+     - None. As S16, S17 and S20: the miss stays listed, the table gives
+       each revision's densities, and the integration notes give the grid
+     - Pending list, floorplan check, sign-off IR drop
+   * - S25
+     - The base notch edge lies 15.20 um below row r3, and the grid origin,
+       column positions, macro halo and track counts are not stated
+     - Low
+     - None. Row r3 stands in the west leg only, so the step lies at the
+       notch's inside corner. The remaining figures are the flow's
+       (flow/outline.tcl)
+     - Floorplan check (outline)

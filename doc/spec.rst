@@ -531,22 +531,23 @@ notch's full width, and the east half of row r2 is lowered by band 1's share
 of the banded cell area (19%) of that strip, rounded to the nearest step of
 the 6.9 um macro grid.
 
-The deep revision also takes a fixed room of 13.8 um, two steps of the macro
-grid, from the south and north channels: rows r1 and r2 move down and row r3
-moves up by that room, while the die, the notch and the pins stay where the
-base revision's rows put them. Lowering row r2 gives band 2 13.8 um under the
-notch, and with row r3 raised band 2 in the west leg is 27.6 um taller than the
-base revision's. Without this room the zoom transform no longer fitted under
-the notch and was packed into band 2 of the west leg, whose worst cut on the
-global routes then needed 784 of 827 horizontal tracks on met1 and met3. On
-the same routes the worst cut of the south channel used 46 of 101 such tracks
-and that of the north channel 88 of 152, so after the change they have 66 and
-117 tracks. The 60 um of the north channel and the 40 um of the south channel
-are the base revision's widths.
+Both revisions take a fixed room of 13.8 um, two steps of the macro grid,
+from the south and north channels for band 2: rows r1 and r2 move down and
+row r3 moves up by that room, while the die, the notch and the pins stay
+where the channels' own widths put them. Band 2 is then 27.6 um taller in
+the west leg and 13.8 um taller under the notch. On the global routes
+without this room, band 2's worst cut in the west leg needed 756 of 831
+horizontal tracks on met1 and met3 in the base revision and 784 of 827 in
+the deep one, where the zoom transform no longer fitted under the notch and
+the routes overflowed. On the same routes the worst cut of the south
+channel used 46 of 101 such tracks and that of the north channel 88 of 152,
+so after the change they have 66 and 117 tracks. Before the room the north
+channel is 60.78 um and the south channel 40.32 um, the rules' 60 and 40 um
+rounded up to the macro grid.
 
-The readout pins on the east edge are centred between the base revision's
-spine bottom (966.00 um) and the deep revision's notch edge (1226.72 um), the
-window that both revisions keep. The same scripts build both revisions from
+The readout pins on the east edge are centred between the spine bottom
+without the room (966.00 um) and the deep revision's notch edge
+(1226.72 um), a window that both revisions keep. The same scripts build both revisions from
 the notch depth and the room. The derived sizes are given in the following
 table, from the synthesis of run S4 (484,083 um2 of cells). The SRAMs are
 683.10 x 416.54 um, and the core lies 4.60 um inside the die's west and east
@@ -565,16 +566,16 @@ edges and 5.44 um inside its south and north edges.
      - 1300.16 um
      - 1226.72 um
    * - South and north channel height
-     - 40.32 and 60.78 um
+     - 26.52 and 46.98 um
      - 26.52 and 46.98 um
    * - Notch width at the die edge
      - 1486.72 um
      - 1486.72 um
    * - Band 1 and spine height
-     - 87.16 and 335.56 um in the west, 87.16 and 334.16 um under the notch
+     - 87.16 and 363.16 um in the west, 87.16 and 347.96 um under the notch
      - 87.16 and 363.16 um in the west, 73.36 and 288.32 um under the notch
    * - Starting density of band 1 and the spine
-     - 35.2% and 39.0%
+     - 35.2% and 36.7%
      - 38.2% and 40.1%
    * - Starting utilization
      - 27.64%

@@ -36,7 +36,7 @@ array set ::rule {
     target_utilization 0.42
     deep_utilization   0.48
     deepening          0.04
-    deep_room          13.8
+    spine_room         13.8
 }
 
 # The core sits one pin length inside the die, on the site and row grid.
@@ -151,22 +151,20 @@ proc outline_of {band1 band2 extra_rows deepening} {
     set notch_bottom [expr {[snap_down $row3 $row_height] - $strip}]
     set spine_bottom_base $band2_bottom
 
-    # The deep revision pays for the strip from the south and north channels
-    # too, which the base revision's global routes use at less than half of
-    # their horizontal tracks: rows r1 and r2 move down and row r3 up by
-    # deep_room, two steps of the macro grid, and the die and the notch stay
-    # where the base revision's rows put them. Band 2 is then 27.6 um taller
-    # in the west leg and 13.8 um under the notch. With the strip taken from
-    # band 2 alone, the zoom transform no longer fitted under the notch, and
-    # its wires in the west leg's band 2 overflowed the global routes (runs
-    # R25 and R26).
-    if {$deepening > 0} {
-        set room [expr {$::rule(deep_room)}]
-        foreach key {row1 row2 band2_bottom} {
-            set $key [expr {round(([set $key] - $room) * 1000) / 1000.0}]
-        }
-        set row3 [expr {round(($row3 + $room) * 1000) / 1000.0}]
+    # Band 2 takes room from the south and north channels, whose horizontal
+    # tracks the global routes use at less than half: rows r1 and r2 move
+    # down and row r3 up by spine_room, two steps of the macro grid, while
+    # the die, the notch and the pins stay where the channels' own widths
+    # put them. Band 2's hot cut in the west leg used 91% of its tracks in
+    # the base revision (R26) and 95% in the deep one, where the zoom
+    # transform no longer fitted under the notch, and its global routes
+    # overflowed (runs R25 and R26). The base revision overflowed there in
+    # probe P26 once the record port moved to its pins.
+    set room $::rule(spine_room)
+    foreach key {row1 row2 band2_bottom} {
+        set $key [expr {round(([set $key] - $room) * 1000) / 1000.0}]
     }
+    set row3 [expr {round(($row3 + $room) * 1000) / 1000.0}]
 
     # The deep revision lowers the east half of row r2 by the band 1 share of
     # the strip, so both bands give up area under the notch.
