@@ -374,7 +374,18 @@ $enable_buffer setPlacementStatus PLACED
 set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set report [open $::env(REPORTS_DIR)/3_3_scan_chains.txt w]
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
-    set previous [port_net "scan_in\[$chain\]"]
+    # Each scan input gets a buffer beside its pin, as the flow gives every
+    # other input. The ports were unconnected when the flow buffered them,
+    # and sign-off found scan_in[5] meeting its chain head's SCD pin directly
+    # once no hold buffer stood between them (run R27).
+    set input  [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_input_buffer_$chain]
+    [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block scan_input_$chain]
+    [$buffer findITerm X] connect $previous
+    set pin_box [$input getBBox]
+    $buffer setLocation [expr {max([$pin_box xMin], round(10 * $dbu))}] [expr {max([$pin_box yMin], round(10 * $dbu))}]
+    $buffer setPlacementStatus PLACED
     foreach inst $order($chain) {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
