@@ -83,7 +83,11 @@ if {$antenna_nets > 0} {
 set eco_margin [dict get {5_4_eco 0 5_5_eco 12} $eco_stage]
 utl::info FLW 984 "ECO $eco_stage: slew and capacitance margin $eco_margin%."
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+# Setup is repaired to a margin of 0.05 ns: on R27's base layout the ECO's
+# closing report read +0.01 ns at worst on its own extraction, and sign-off
+# read -0.039 ns inside the zoom transform (stage_delay[2] to
+# imag_partial[48]), 0.049 ns apart on one path.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -skip_pin_swap -skip_buffer_removal -hold_margin 0.05
 
 # Shift mode is read over the functional constraints, since this OpenSTA

@@ -74,20 +74,81 @@ detailed_route {*}$route_arguments
 # padding check after fill, so the padding is set ahead of them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
-    set violations [check_antennas -report_file $reports/${eco_stage}_antennas.log]
-    utl::info FLW 967 "ECO antenna check after route $round: $violations nets over the rule."
-    if {$violations == 0 || $round > $antenna_rounds} {
+# Each antenna round repairs the nets over the rule and routes again, until
+# none is over it or three rounds have run.
+proc antenna_rounds {label} {
+    global reports eco_stage no_access_pins released route_arguments
+    set antenna_rounds 3
+    for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
+        set violations [check_antennas -report_file $reports/${eco_stage}_antennas.log]
+        utl::info FLW 967 "ECO antenna check after $label, route $round: $violations nets over the rule."
+        if {$violations == 0 || $round > $antenna_rounds} {
+            break
+        }
+        if {![repair_antennas]} {
+            utl::warn FLW 968 "Antenna repair added no diode, $violations nets stay over the rule."
+            break
+        }
+        lappend released {*}[release_no_access_nets $no_access_pins]
+        detailed_route {*}$route_arguments
+    }
+}
+antenna_rounds "the ECO route"
+
+# The router repairs a violation in place, in a box around it, and keeps the
+# wires that it does not reach. A fault that its last rounds leave tends to
+# stay through every later route: R27's base layout kept one met1 short
+# between zoom_view/transform/twiddle/_0639_ and VGND from its first ECO
+# route to sign-off. So the signal nets named in the violations that remain
+# lose all their wires and are routed again from their guides, up to two
+# times, each followed by its antenna rounds. The router's report can list
+# markers of earlier routes too, so a net of a cleared marker may be routed
+# again as well; that costs time only.
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach {all name} [regexp -all -inline {net:([^ \n]+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 990 "The router's report names the net $name, which the layout does not have."
+        }
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set ripup_rounds 2
+for {set round 1} {$round <= $ripup_rounds} {incr round} {
+    set left [detailed_route_num_drvs]
+    if {$left == 0} {
         break
     }
-    if {![repair_antennas]} {
-        utl::warn FLW 968 "Antenna repair added no diode, $violations nets stay over the rule."
+    set nets [violation_nets $reports/${eco_stage}_drc.rpt]
+    if {[llength $nets] == 0} {
+        utl::warn FLW 991 "$left router violations name no signal net; none is routed again."
         break
     }
+    set names {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend names [$net getName]
+    }
+    utl::info FLW 992 "Rip-up $round: $left router violations; [llength $nets] nets routed again from their guides: [lrange $names 0 19]"
     lappend released {*}[release_no_access_nets $no_access_pins]
     detailed_route {*}$route_arguments
+    antenna_rounds "rip-up $round"
 }
+utl::info FLW 993 "ECO route ends with [detailed_route_num_drvs] router violations."
 
 # The router lists the markers of the session's earlier routes again after
 # each antenna round. In a trial of three rounds on the routed ECO of run
