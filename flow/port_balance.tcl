@@ -19,6 +19,16 @@
 # is left to the repair that follows. Needs clock_procs.tcl and the global
 # routes.
 
+# The arrival measure comes with the SDC helper that func.sdc sources. The
+# global-route stage reads the SDC that the tree's stage wrote, which holds
+# numbers and no helper, so the stage stopped here on its first run (R28,
+# "invalid command name ::clock_arrival::measure"); the helper is sourced
+# when the session lacks it. It defines procedures and wraps the input-delay
+# commands, and sets no constraint.
+if {![namespace exists ::clock_arrival]} {
+    source /opt/signoff/sdc.tcl
+}
+
 set port_window 0.30
 set port_passes 4
 set port_reach  100
