@@ -115,3 +115,11 @@ P25,base,port registers toward the mean arrival on R27's base 5_1_grt (one sessi
 P26,base,5_1_grt with the record port beside its pins and P25's step (stopped by GRT-0232 after the slew repair; markers at x 1332-1339 um in band 2's west-leg hot cut),,,,3,,
 R27,base,sign-off of 6_final (SIGNOFF FAIL: routing and lvs on one short twiddle/_0639_ to VGND; open: slack clocks electrical rebuilt goals; 22 passed),-0.039,-0.052,0.089,,1 short,672022
 R27,deep,sign-off of 6_final (SIGNOFF FAIL: antenna on a stale pending row and clocks; open: routing drc lvs slack electrical; 20 passed; 12 rule faults and 5 shorts in the sine table and transform),-0.568,-0.568,,,12 rules + 5 shorts,
+R28,base,5_1_grt after the last antenna round (band 2 room in base; record port beside its pins; port registers -0.202..+0.184 ns of the mean; leaf groups spread 1.710 to 0.879 ns),0.019,0,0.150,0,,
+R28,deep,5_1_grt after the last antenna round (leaf groups spread 1.478 to 0.700 ns; port registers -0.199..+0.155 ns),0.239,0,0.145,0,,
+R28,base,5_2_route rounds 0 to 20 (2 h 07 min; 7 threads),,,,,8 router,
+R28,deep,5_2_route rounds 0 to 20 (2 h 48 min; 7 threads),,,,,18 router,
+R28,base,5_5_eco ECO rounds 1 and 2 (307 and 72 cells; setup margin 0.05 ns) on the flow's extraction,0.06,,,,0 router,
+R28,deep,5_5_eco ECO rounds 1 and 2 (230 and 84 cells; setup margin 0.05 ns) on the flow's extraction,0.38,,,,0 router,
+P28,base,R27 5_5_eco: net of the one short routed again from its guides (short stays through 11 rounds; cells under a met4 VGND strap's via stack),,,,,1 short,
+P29,base,R27 5_5_eco: cells at the marker moved off it and rerouted (short cleared; 9 shorts among twiddle nets after 8 rounds; not adopted),,,,,9 router,

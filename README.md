@@ -48,12 +48,20 @@ over the slew limit at ss (R25: 750) and none over capacitance, and one
 routing short (a twiddle-table net to VGND, which every ECO route kept), so
 routing and LVS fail on that short (**SIGNOFF FAIL**, 22 checks passed, DRC
 among them), and port buffers fail on scan_in[5].
-R27's deep final layout has 13 router violations in the zoom view's sine
-table and transform (R17: 1,941). Its sign-off was running at the time of
-this commit: setup at ss -0.568 ns on the record port's path to rec_tready,
-no antenna violation, 4 LVS shorts on sine-table nets and no SRAM-edge
-contact (R17: 18 shorts, 7,888 contacts), and 54 pins over the slew limit
-at ss (R17: 3,140).
+R27's deep final layout kept 13 router violations in the zoom view's sine
+table and transform, and its sign-off failed (setup at ss -0.568 ns on the
+record port's path to rec_tready, 4 LVS shorts, 54 slew pins at ss).
+
+Run R28 (`runs/full_pass_tenth.rst`) adds band 2's room to the base
+revision, the record port beside its west pins, the port-register balance
+on the global routes, a buffer ahead of each scan_in and a setup margin of
+0.05 ns in the ECO. Both revisions routed globally without overflow (setup
+at ss +0.019 ns base, +0.239 ns deep), the port registers ended within
+0.21 ns of the mean arrival, and **both final layouts ended with no router
+violation** after their ECOs (R27: 1 and 13). R28 has not been through
+sign-off yet, so the table below still gives R27's and earlier figures.
+
+![Base revision, final layout of R28](runs/zoomraster_base_r28_final.png)
 
 What stands open, each with its figure in the table and in
 `signoff/pending`:
