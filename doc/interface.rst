@@ -11,7 +11,8 @@ ZoomRaster interface
 ========
 
 The block has two clocks, clk_core at 83.33 MHz and pclk at 50 MHz, which are
-asynchronous to each other. Every port is listed in the following table with
+asynchronous to each other. Either clock may run slower than this, in any ratio
+to the other, with each reset held for the lengths in section 4. Every port is listed in the following table with
 its clock and its edge of the outline.
 
 .. list-table:: Ports
@@ -339,7 +340,8 @@ table.
      - Held with pready low from the register domain's answer until the core
        withdraws the request, then taken. The fetch copies the value from
        before the write. While the answer waits for pending commands, setting
-       writes are taken at once
+       writes are taken at once. After presetn during a command, the hold lasts
+       until that command has ended, for a readout until its last beat is taken
    * - A readout or clear requested during a record
      - Pending until the record has ended and both views have drained
    * - A record arriving during a readout or clear
@@ -386,7 +388,8 @@ of each reset alone is given in the following table.
        Samples of the abandoned record that arrive after the clear are taken
        as a new record, which ends at their rec_tlast and raises its own
        record-done event
-   * - A command written while STATUS[0] is low
+   * - Any write to COMMAND while STATUS[0] is low, with or without command
+       bits
      - Completes with pslverr high and has no effect
    * - presetn alone, in any state
      - Every register returns to its reset value, pending commands and
