@@ -190,8 +190,8 @@ bytes that a write changes. pprot is ignored. A read or write of an address
 that is not listed completes with pslverr high, reads as zero and changes
 nothing. A write to a read-only field is ignored. A transfer takes the usual two
 cycles without wait states, except a setting write during a settings fetch and
-transfers in the first cycles after presetn (section 4). The registers are listed in the following
-table.
+transfers during presetn and in the first cycles after it (section 4). The
+registers are listed in the following table.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -394,7 +394,8 @@ of each reset alone is given in the following table.
    * - presetn alone, in any state
      - Every register returns to its reset value, pending commands and
        interrupt status are lost, and the core goes on. A running command
-       finishes without a done event. A record in progress keeps the settings
+       finishes without a done event. A command in hand-over either runs as
+       written, without a done event, or is lost. A record in progress keeps the settings
        it fetched. A record-done event raised before presetn is released is
        lost
    * - presetn during a settings fetch
@@ -402,12 +403,13 @@ of each reset alone is given in the following table.
        copy and fetches again, so the record runs with the reset values.
        After that the record keeps the copy it took
    * - The first access after a reset
-     - After presetn, transfers that start in the first three pclk cycles
-       after release can be held with pready low, at most three wait states
-       in all, while the register domain's reset synchronizer releases it.
-       They then complete normally, and a write in the first cycle takes
-       effect. After rst_core_n, the record and readout ports
-       accept nothing until STATUS[0] is high
+     - A transfer set up while presetn is low, or in the first two pclk
+       cycles after it rises, waits with pready low until the register
+       domain's reset synchronizer has released it at the second pclk edge.
+       It then completes at the fourth pclk edge after presetn rises, and a
+       write takes effect. After
+       rst_core_n, the record and readout ports accept nothing until
+       STATUS[0] is high
 
 The core copies a fetch into a holding register, keeps its request high for
 four more cycles, and uses the copy only if the synchronized acknowledge stayed

@@ -71,18 +71,15 @@ module apb_regs #(
     logic [9:0]        write_decode;
     logic [9:0]        write_target;
     logic              transfer_done;
-    logic              late_valid;
-    logic [9:0]        late_target;
-    logic [31:0]       late_data;
-    logic [3:0]        late_strobe;
-    logic [31:0]       write_data;
-    logic [3:0]        write_strobe;
     logic [9:0]        write_select;
+    logic              fetch_answer;
 
     logic [3:0]        command_pending;
     logic [3:0]        command_set;
     logic [3:0]        command_finished;
     logic [1:0]        next_code;
+    logic              command_launch;
+    logic              command_request_previous;
     command_state_type command_state;
     logic              command_cancelled;
 
@@ -178,10 +175,12 @@ module apb_regs #(
 
     // Outputs are registered at the end of the setup phase, together with the
     // decoded register that a write will change, so the access phase only
-    // qualifies it. A setting write that meets an answered fetch is evaluated
-    // again in each access cycle until pready rises.
+    // qualifies it. A setting write is held while the fetch answer is high and
+    // also at the edge that raises it, so that no setting register changes
+    // between the answer and the core's withdrawal of its request. A held
+    // transfer is evaluated again in each access cycle until pready rises.
     assign evaluate       = psel && (!penable || !pready);
-    assign setting_held   = pwrite && address_setting && fetch_acknowledge;
+    assign setting_held   = pwrite && address_setting && (fetch_acknowledge || fetch_answer);
     assign transfer_error = !address_listed || (pwrite && address_command && !core_ready_seen);
 
     always_comb begin
@@ -191,51 +190,28 @@ module apb_regs #(
         end
     end
 
-    // The response registers take no asynchronous reset, so a transfer in the
-    // first pclk cycle after presetn rises completes without wait states while
-    // the register file is still held by the reset synchronizer. They are
-    // cleared in reset cycles without a transfer.
-    always_ff @(posedge clk) begin
-        if (evaluate) begin
-            pready       <= !setting_held && !late_valid;
-            pslverr      <= transfer_error;
-            prdata       <= (pwrite || !address_listed) ? 32'd0 : read_value;
-            write_target <= write_decode;
-        end else if (!reset_n) begin
+    // The response registers share the register file's reset, so pready stays
+    // low while the register domain is in reset. A transfer set up in reset
+    // waits in its access phase and is evaluated in the first cycle after the
+    // reset synchronizer releases, so a write that completes always takes
+    // effect.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             pready       <= 1'b0;
             pslverr      <= 1'b0;
             prdata       <= 32'd0;
             write_target <= 10'd0;
-        end
-    end
-
-    // A write that completes while the register file is in reset is applied
-    // in the next cycle. A transfer evaluated in that cycle waits one cycle,
-    // so that it reads the written value.
-    assign transfer_done = psel && penable && pready;
-
-    always_ff @(posedge clk) begin
-        late_valid <= transfer_done && (write_target != 10'd0) && !reset_n;
-        if (transfer_done) begin
-            late_target <= write_target;
-            late_data   <= pwdata;
-            late_strobe <= pstrb;
+        end else if (evaluate) begin
+            pready       <= !setting_held;
+            pslverr      <= transfer_error;
+            prdata       <= (pwrite || !address_listed) ? 32'd0 : read_value;
+            write_target <= write_decode;
         end
     end
 
     // write strobes
-    assign write_data   = late_valid ? late_data : pwdata;
-    assign write_strobe = late_valid ? late_strobe : pstrb;
-
-    always_comb begin
-        if (late_valid) begin
-            write_select = late_target;
-        end else if (transfer_done) begin
-            write_select = write_target;
-        end else begin
-            write_select = 10'd0;
-        end
-    end
+    assign transfer_done = psel && penable && pready;
+    assign write_select  = transfer_done ? write_target : 10'd0;
 
     // setting registers
     always_ff @(posedge clk or negedge reset_n) begin
@@ -247,36 +223,36 @@ module apb_regs #(
             setting_main_level      <= LEVEL_RESET;
             setting_zoom_level      <= LEVEL_RESET;
         end else begin
-            if (write_select[REGISTER_CONTROL] && write_strobe[0]) begin
-                setting_enables <= write_data[1:0];
+            if (write_select[REGISTER_CONTROL] && pstrb[0]) begin
+                setting_enables <= pwdata[1:0];
             end
 
-            if (write_select[REGISTER_MAIN_DECIMATION] && write_strobe[0]) begin
-                setting_main_decimation[7:0] <= write_data[7:0];
+            if (write_select[REGISTER_MAIN_DECIMATION] && pstrb[0]) begin
+                setting_main_decimation[7:0] <= pwdata[7:0];
             end
-            if (write_select[REGISTER_MAIN_DECIMATION] && write_strobe[1]) begin
-                setting_main_decimation[9:8] <= write_data[9:8];
+            if (write_select[REGISTER_MAIN_DECIMATION] && pstrb[1]) begin
+                setting_main_decimation[9:8] <= pwdata[9:8];
             end
 
-            if (write_select[REGISTER_ZOOM_DECIMATION] && write_strobe[0]) begin
-                setting_zoom_decimation[7:0] <= write_data[7:0];
+            if (write_select[REGISTER_ZOOM_DECIMATION] && pstrb[0]) begin
+                setting_zoom_decimation[7:0] <= pwdata[7:0];
             end
-            if (write_select[REGISTER_ZOOM_DECIMATION] && write_strobe[1]) begin
-                setting_zoom_decimation[9:8] <= write_data[9:8];
+            if (write_select[REGISTER_ZOOM_DECIMATION] && pstrb[1]) begin
+                setting_zoom_decimation[9:8] <= pwdata[9:8];
             end
 
             for (int lane = 0; lane < 4; lane++) begin
-                if (write_select[REGISTER_ZOOM_FREQUENCY] && write_strobe[lane]) begin
-                    setting_zoom_frequency[lane*8 +: 8] <= write_data[lane*8 +: 8];
+                if (write_select[REGISTER_ZOOM_FREQUENCY] && pstrb[lane]) begin
+                    setting_zoom_frequency[lane*8 +: 8] <= pwdata[lane*8 +: 8];
                 end
             end
 
             for (int lane = 0; lane < 3; lane++) begin
-                if (write_select[REGISTER_MAIN_LEVEL] && write_strobe[lane]) begin
-                    setting_main_level[lane*8 +: 8] <= write_data[lane*8 +: 8];
+                if (write_select[REGISTER_MAIN_LEVEL] && pstrb[lane]) begin
+                    setting_main_level[lane*8 +: 8] <= pwdata[lane*8 +: 8];
                 end
-                if (write_select[REGISTER_ZOOM_LEVEL] && write_strobe[lane]) begin
-                    setting_zoom_level[lane*8 +: 8] <= write_data[lane*8 +: 8];
+                if (write_select[REGISTER_ZOOM_LEVEL] && pstrb[lane]) begin
+                    setting_zoom_level[lane*8 +: 8] <= pwdata[lane*8 +: 8];
                 end
             end
         end
@@ -285,6 +261,10 @@ module apb_regs #(
     // settings fetch answer
     // The fetch is answered only with no command pending, in flight or being
     // written, so every command written before the answer runs first.
+    assign fetch_answer = !fetch_acknowledge && fetch_requested && (command_pending == 4'd0) &&
+                          (command_set == 4'd0) && (command_state == COMMAND_IDLE) &&
+                          !command_acknowledged;
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             fetch_acknowledge <= 1'b0;
@@ -292,14 +272,13 @@ module apb_regs #(
             if (!fetch_requested) begin
                 fetch_acknowledge <= 1'b0;
             end
-        end else if (fetch_requested && (command_pending == 4'd0) && (command_set == 4'd0) &&
-                     (command_state == COMMAND_IDLE) && !command_acknowledged) begin
+        end else if (fetch_answer) begin
             fetch_acknowledge <= 1'b1;
         end
     end
 
     // command writes
-    assign command_set = (write_select[REGISTER_COMMAND] && write_strobe[0]) ? write_data[3:0] : 4'd0;
+    assign command_set = (write_select[REGISTER_COMMAND] && pstrb[0]) ? pwdata[3:0] : 4'd0;
 
     // fixed order: main readout, zoom readout, main clear, zoom clear
     always_comb begin
@@ -314,14 +293,31 @@ module apb_regs #(
         end
     end
 
+    // command code
+    // The code changes only as a request is raised and takes no reset, so it
+    // stays as written for as long as the core's synchronized request can
+    // still lead to a copy, also after presetn has cleared the request. A
+    // launch also waits for the request's previous level, kept without reset,
+    // to be low: presetn clears the state and the pending bits at once, and
+    // that level keeps the code from loading at an edge that meets the
+    // clear.
+    always_ff @(posedge clk) begin
+        command_request_previous <= command_request;
+        if ((command_state == COMMAND_IDLE) && command_launch) begin
+            command_code <= next_code;
+        end
+    end
+
     // command handshake
     // A core reset cancels the command in flight, and the core's acknowledge
     // of it then raises no done event.
+    assign command_launch = core_ready_seen && (command_pending != 4'd0) && !fetch_acknowledge &&
+                            !command_acknowledged && !command_request_previous;
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             command_state     <= COMMAND_IDLE;
             command_request   <= 1'b0;
-            command_code      <= 2'd0;
             command_cancelled <= 1'b0;
             command_finished  <= 4'd0;
         end else begin
@@ -329,9 +325,7 @@ module apb_regs #(
             case (command_state)
                 COMMAND_IDLE: begin
                     command_cancelled <= 1'b0;
-                    if (core_ready_seen && (command_pending != 4'd0) && !fetch_acknowledge &&
-                        !command_acknowledged) begin
-                        command_code    <= next_code;
+                    if (command_launch) begin
                         command_request <= 1'b1;
                         command_state   <= COMMAND_REQUEST;
                     end
@@ -395,11 +389,11 @@ module apb_regs #(
     // interrupt
     assign irq_events = {command_finished,
                          record_done_requested && !record_done_acknowledge && record_done_armed};
-    assign irq_clear  = (write_select[REGISTER_IRQ_STATUS] && write_strobe[0]) ? write_data[4:0] : 5'd0;
+    assign irq_clear  = (write_select[REGISTER_IRQ_STATUS] && pstrb[0]) ? pwdata[4:0] : 5'd0;
 
     // An event wins over a clear of its bit in the same cycle.
     assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
-    assign irq_enable_next = (write_select[REGISTER_IRQ_ENABLE] && write_strobe[0]) ? write_data[4:0] : irq_enable;
+    assign irq_enable_next = (write_select[REGISTER_IRQ_ENABLE] && pstrb[0]) ? pwdata[4:0] : irq_enable;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin

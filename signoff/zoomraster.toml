@@ -127,19 +127,21 @@ from   = ["control.command_acknowledge", "control.command_running", "control.cor
           "registers.fetch_acknowledge", "registers.record_done_acknowledge"]
 reason = "handshake levels, each held until the other side answers"
 
-# The settings and the command code are held in pclk from the request until
-# the acknowledge returns. The core copies them only while the synchronized
-# request or acknowledge is high.
+# The settings are held in pclk from the fetch answer until the core withdraws
+# its request, and a setting write set up at the answer's edge waits too. A
+# presetn during the copy drops the answer, and the core then discards the
+# copy. The command code changes only as a request is raised and takes no
+# reset, so presetn leaves it as written while the core may still act on it.
 [[crossing]]
 scheme = "qualified"
 from   = ["registers.setting_enables", "registers.setting_main_decimation", "registers.setting_zoom_decimation",
           "registers.setting_zoom_frequency", "registers.setting_main_level", "registers.setting_zoom_level"]
-reason = "settings words held stable during the fetch handshake, copied on the synchronized acknowledge"
+reason = "settings words held from the fetch answer until the request is withdrawn, copied on the synchronized answer and used only if it stayed high for four more cycles"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["registers.command_code"]
-reason = "command code held stable while the command request is high, copied on the synchronized request"
+reason = "command code loaded only as the request rises and never reset, so it is stable for as long as the synchronized request can lead to a copy"
 
 # ------------------------------------------------------------------------------
 # Committed hand-off views
