@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "sky130hd"
 
-# ceiling, twice the planned 38,000 cells, since synthesis settings alone move the count by half
-cells = 76000
+# the requirements' estimate of about 38,000 cells
+cells = 38000
 
 # ------------------------------------------------------------------------------
 # Clocks

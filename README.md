@@ -103,7 +103,7 @@ Each figure names the run that made it (records in `runs/`).
 | Recovery and removal | 0 or more | base recovery at ss +3.974 ns, removal at ff +0.359 ns (R25); deep recovery at ss +2.417 ns (R17) | R25 and R17, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 27.64%, deep 29.48%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | R23 floorplan; P6, P7, P13 |
 | Final utilization (cells over the core less macros) | at most 70% | base 37.36% (R25); deep 39.14% (R17) | R25 and R17, make utilization |
-| Cells | 38,000 planned, 76,000 ceiling | 67,237 synthesized (65,063 logic cells, buffers and ties aside); 79,278 placed in the base revision with taps, tree and repair | R25, signoff size |
+| Cells | 38,000 planned; at most 57,000 logic cells (1.5 times the plan) | **missed**: 64,890 logic cells, buffers and ties aside (67,058 synthesized); 79,278 placed in the base revision with taps, tree and repair (R25) | R29 synthesis, signoff size |
 | Spectrum interval, both views at one R, 2R < 257 | at most 257 cycles | 257 | bench workload |
 | Record port stalls, every enabled view 2R >= 257 | 0 | 0 | bench workload |
 | Port budgets, uncertainty, derates, modes | as specified | sdc, constrained and exceptions pass (R25 base, R17 both) | R25 and R17, signoff |
