@@ -121,12 +121,17 @@ plane_tvalid stay low during rst_core_n and the bank clear after it.
        record with both views disabled, an 8 ns high phase of clk_core
    * - registers
      - Reset values, field masks, byte strobes, unlisted addresses, W1C,
-       irq, an access in the first pclk cycle after presetn
+       irq, an access in the first pclk cycle after presetn, setting and
+       COMMAND writes set up while presetn is low or in its last two cycles
+       (held until the register domain leaves reset, then taken)
    * - settings_sweep
      - Back-to-back setting writes around a fetch with the clk_core phase
        swept in 1 ns steps, a decimation write in mid-record, both views
        compared at an R of every bit length with inputs that make their mixer
-       outputs equal, STATUS during and after each record
+       outputs equal, STATUS during and after each record, a setting write
+       ending its setup phase at each pclk edge around the fetch answer at 12
+       clk_core phases (held exactly while STATUS[3] is high, the record paced
+       by the new value only when the write was taken before the answer)
    * - reset_core
      - rst_core_n alone: with either view disabled, in mid-record after one
        and two setting writes, during a readout, a clear and pending
@@ -136,7 +141,9 @@ plane_tvalid stay low during rst_core_n and the bank clear after it.
      - presetn alone: in mid-record after one and two setting writes, during
        a readout and pending commands, a lost record-done event, a fetch hit by
        presetn (reset or written values, never mixed), swept over a fetch and a
-       command
+       command, presetn 1 to 79 ns after a main clear, zoom readout or zoom
+       clear with both planes filled (the command run as written or lost, no
+       done event, only the named plane cleared or streamed)
    * - reset_min
      - Both resets at their minimum length of 80 ns, alone, together and
        overlapping, from random traffic states, then the first accesses and a

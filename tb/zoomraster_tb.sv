@@ -16,16 +16,20 @@
 //                   (order, repeat), clears, a record with both views disabled, a
 //                   main readout written while a zoom clear runs, STATUS[2]
 //   registers       reset values, masks, strobes, unlisted addresses, W1C, irq,
-//                   an access in the first pclk cycle after presetn
+//                   an access in the first pclk cycle after presetn, setting and
+//                   command writes set up during presetn and in its last cycles
 //   settings_sweep  main and zoom planes compared at an R of every bit length,
 //                   back-to-back setting writes around a fetch, clk_core phase
-//                   swept in 1 ns steps, a mid-record decimation write, STATUS[1]
+//                   swept in 1 ns steps, a mid-record decimation write, STATUS[1],
+//                   a setting write ending its setup phase at each pclk edge
+//                   around the fetch answer
 //   reset_core      rst_core_n alone: either view disabled, mid-record after one and
 //                   two writes, during a readout, a clear and pending commands, the
 //                   first cycle after release, swept over a fetch and a command
 //   reset_apb       presetn alone: mid-record after one and two writes, during a
 //                   readout and pending commands, a lost record-done event, a fetch
-//                   hit by presetn, swept over a fetch and a command
+//                   hit by presetn, swept over a fetch and a command, swept over the
+//                   hand-over of a main clear, a zoom readout and a zoom clear
 //   reset_min       80 ns resets alone and together from random traffic states
 //   reset_record    rst_core_n between a prefix and a case that the source sends on,
 //                   after an odd sample count at a pause and an even one in full flow;
@@ -182,9 +186,12 @@ module zoomraster_tb;
     real         core_phase_ns;
     real         core_stretch_ns = 0.0;
     bit          arguments_ready = 1'b0;
+    int          pclk_count = 0;
     int          fetch_sweep_cycles = 48;
     int          apb_fetch_sweep_cycles = 28;
     int          command_sweep_cycles = 24;
+    int          handover_steps = 20;
+    int          answer_phases = 12;
     int          sweep_offsets = 4;
     int          reset_iterations = 8;
     int          gap_override = -1;
@@ -257,12 +264,14 @@ module zoomraster_tb;
         end
     end
 
+    // pclk_count already holds an edge when processes waiting on it resume
     initial begin : register_clock
         pclk = 1'b0;
         wait (arguments_ready);
         forever begin
             #(PCLK_PERIOD_NS / 2.0);
             pclk = 1'b1;
+            pclk_count++;
             #(PCLK_PERIOD_NS / 2.0);
             pclk = 1'b0;
         end
@@ -747,6 +756,9 @@ module zoomraster_tb;
     bit [31:0] burst_read    [16];
     bit        burst_error   [16];
     int        burst_waits   [16];
+    int        burst_end_edge [16];
+    real       burst_end_time [16];
+    bit        burst_through_reset = 1'b0;
     bit [31:0] apb_last_read;
     bit        burst_after_reset = 1'b0;
     int        apb_reset_pulses = 0;
@@ -790,7 +802,7 @@ module zoomraster_tb;
     // first transfer after presetn may wait while the register domain leaves
     // its reset synchronizer, since no port takes a transfer in reset.
     function automatic void check_wait_states(int i);
-        if (burst_waits[i] == 0)
+        if (burst_waits[i] == 0 || burst_through_reset)
             return;
         if (burst_after_reset && i == 0) begin
             if (burst_waits[i] > 3)
@@ -804,7 +816,8 @@ module zoomraster_tb;
 
     // A burst runs burst_* entries 0 to count - 1 back to back. The caller holds
     // the lock. With immediate set the setup phase starts now, else 1 ns after
-    // the next pclk edge. A presetn seen at any edge abandons the burst.
+    // the next pclk edge. A presetn seen at any edge abandons the burst, unless
+    // burst_through_reset is set.
     bit apb_request = 1'b0;
     int apb_request_count = 0;
     bit apb_request_immediate = 1'b0;
@@ -851,7 +864,7 @@ module zoomraster_tb;
             pstrb   = burst_write[i] ? burst_strobe[i] : 4'h0;
             pprot   = 3'(random_word(STREAM_BUS));
             @(posedge pclk);
-            if (!presetn || apb_reset_pulses != pulses) begin
+            if (!burst_through_reset && (!presetn || apb_reset_pulses != pulses)) begin
                 apb_aborted = 1'b1;
                 break;
             end
@@ -860,7 +873,7 @@ module zoomraster_tb;
             waits = 0;
             forever begin
                 @(posedge pclk);
-                if (!presetn || apb_reset_pulses != pulses) begin
+                if (!burst_through_reset && (!presetn || apb_reset_pulses != pulses)) begin
                     apb_aborted = 1'b1;
                     break;
                 end
@@ -877,6 +890,8 @@ module zoomraster_tb;
             burst_read[i]  = prdata;
             burst_error[i] = pslverr;
             burst_waits[i] = waits;
+            burst_end_edge[i] = pclk_count;
+            burst_end_time[i] = $realtime;
             burst_completed = i + 1;
             check_wait_states(i);
             #1;
@@ -1381,6 +1396,8 @@ module zoomraster_tb;
         burst_after_reset = 1'b0;
         if (apb_aborted)
             fail("transfer in the first pclk cycle after presetn was abandoned");
+        else
+            check_reset_transfer(0, "transfer in the first pclk cycle after presetn");
     endtask
 
     // Pulses presetn and runs one transfer in the first pclk cycle after the
@@ -1397,6 +1414,40 @@ module zoomraster_tb;
         first_access(write, address, data, expect_code);
         apb_release();
     endtask
+
+    // Raises presetn at release_ns without blocking the caller, which can
+    // then run transfers through the release.
+    task automatic release_presetn_at(real release_ns);
+        fork
+            begin
+                wait_until(release_ns);
+                presetn = 1'b1;
+            end
+        join_none
+    endtask
+
+    // A transfer set up while presetn is low or in the first two pclk cycles
+    // after it rises waits until the register domain has left reset, at the
+    // second pclk edge, and completes at the fourth.
+    int presetn_rise_edge = 0;
+
+    always @(posedge presetn)
+        presetn_rise_edge = pclk_count;
+
+    function automatic void check_reset_transfer(int i, string what);
+        int edges;
+        if (i >= burst_completed) begin
+            fail({what, " never completed"});
+            return;
+        end
+        edges = burst_end_edge[i] - presetn_rise_edge;
+        if (edges <= 0)
+            fail($sformatf("%s completed at %0.1f ns with pready high while presetn was low", what, burst_end_time[i]));
+        else if (edges <= 2)
+            fail($sformatf("%s completed at pclk edge %0d after presetn rose, before the register domain left reset", what, edges));
+        else if (edges != 4)
+            fail($sformatf("%s completed at pclk edge %0d after presetn rose, not at the fourth", what, edges));
+    endfunction
 
     // presetn pulse whose first access restores the interrupt enables
     task automatic apb_reset_restore(real length_ns);
@@ -1775,6 +1826,8 @@ module zoomraster_tb;
         int        record;
         int        job;
         int        record_events;
+        real       release_ns;
+        string     what;
 
         source_gap_percent = 0;
         sink_ready_percent = 100;
@@ -1916,6 +1969,108 @@ module zoomraster_tb;
                 fail($sformatf("CONTROL read in the first cycle after presetn gives 0x%08h", apb_last_read));
             check_settings($sformatf("after presetn with a first access, step %0d", step));
         end
+
+        // transfers set up while presetn is low
+        set_phase("transfers set up during presetn");
+        monitor_enabled = 1'b0;
+        for (int group = 0; group < 2; group++) begin
+            apb_acquire();
+            @(posedge pclk);
+            #(3.0);
+            presetn = 1'b0;
+            release_ns = $realtime + 200.0;
+            release_presetn_at(release_ns);
+            @(posedge pclk);
+            #1;
+            if (group == 0) begin
+                burst_write[0]   = 1'b1;
+                burst_address[0] = ADDRESS_ZOOM_FREQUENCY;
+                burst_data[0]    = 32'h1234_5678;
+                burst_strobe[0]  = 4'hF;
+                burst_write[1]   = 1'b1;
+                burst_address[1] = ADDRESS_MAIN_DECIMATION;
+                burst_data[1]    = 32'h100;
+                burst_strobe[1]  = 4'hF;
+                burst_write[2]   = 1'b0;
+                burst_address[2] = ADDRESS_ZOOM_FREQUENCY;
+            end else begin
+                burst_write[0]   = 1'b1;
+                burst_address[0] = ADDRESS_COMMAND;
+                burst_data[0]    = 32'h4;
+                burst_strobe[0]  = 4'hF;
+            end
+            burst_through_reset = 1'b1;
+            apb_burst(group == 0 ? 3 : 1, 1'b1, EXPECT_OK);
+            burst_through_reset = 1'b0;
+            apb_release();
+            wait_until(release_ns + 0.1);
+            if (group == 0)
+                what = "ZOOM_FREQUENCY write set up during presetn";
+            else
+                what = "COMMAND write set up during presetn";
+            check_reset_transfer(0, what);
+            for (int i = 1; i < burst_completed; i++)
+                if (burst_waits[i] != 0)
+                    fail($sformatf("transfer %0d behind one held by presetn took %0d wait states", i, burst_waits[i]));
+            if (group == 0 && burst_completed == 3 && burst_read[2] !== 32'h1234_5678)
+                fail($sformatf("ZOOM_FREQUENCY read right behind its write through presetn gives 0x%08h", burst_read[2]));
+            check_settings(what);
+            if (group == 1) begin
+                wait_core_cycles(CLEAR_CYCLES + 100);
+                check_register(ADDRESS_IRQ_STATUS, 32'h8, what);
+                check_register(ADDRESS_COMMAND, 32'h0, what);
+                apb_write(ADDRESS_IRQ_STATUS, 32'h1F);
+            end
+        end
+
+        // setup phase in the last pclk cycles of presetn, release 2 to 37 ns after it began
+        set_phase("transfers set up in the last cycle of presetn");
+        for (int step = 0; step < 8; step++) begin
+            apb_acquire();
+            @(posedge pclk);
+            #(1.0);
+            presetn = 1'b0;
+            wait_pclk_cycles(4);
+            #1;
+            release_ns = $realtime + 2.0 + 5.0 * step;
+            release_presetn_at(release_ns);
+            burst_write[0]  = 1'b1;
+            burst_strobe[0] = 4'h2;
+            case (step % 4)
+                0: begin
+                    burst_address[0] = ADDRESS_MAIN_DECIMATION;
+                    burst_data[0]    = step < 4 ? 32'hFFFF_FFFF : 32'h0000_0200;
+                end
+                1: begin
+                    burst_address[0] = ADDRESS_ZOOM_FREQUENCY;
+                    burst_data[0]    = 32'h5AA5_C33C;
+                end
+                2: begin
+                    burst_address[0] = ADDRESS_ZOOM_LEVEL;
+                    burst_data[0]    = 32'h0000_7E00;
+                end
+                default: begin
+                    burst_address[0] = ADDRESS_COMMAND;
+                    burst_data[0]    = step < 4 ? 32'h8 : 32'h4;
+                    burst_strobe[0]  = 4'h1;
+                end
+            endcase
+            burst_through_reset = 1'b1;
+            apb_burst(1, 1'b1, EXPECT_OK);
+            burst_through_reset = 1'b0;
+            apb_release();
+            wait_until(release_ns + 0.1);
+            what = $sformatf("write of 0x%03h with its setup phase begun %0.0f ns before presetn rose", burst_address[0], 2.0 + 5.0 * step);
+            check_reset_transfer(0, what);
+            check_settings(what);
+            if (burst_address[0] == ADDRESS_COMMAND) begin
+                wait_core_cycles(CLEAR_CYCLES + 100);
+                check_register(ADDRESS_IRQ_STATUS, step < 4 ? 32'h10 : 32'h8, what);
+                check_register(ADDRESS_COMMAND, 32'h0, what);
+                apb_write(ADDRESS_IRQ_STATUS, 32'h1F);
+            end
+        end
+        monitor_enabled = 1'b1;
         apb_write(ADDRESS_IRQ_ENABLE, 32'h1F);
     endtask
 
@@ -1940,6 +2095,18 @@ module zoomraster_tb;
         int        hits;
         int        golden;
         bit [31:0] value;
+        int        base;
+        int        rise;
+        int        fall;
+        int        finished;
+        bit        answer_high [32];
+        bit        answer_after;
+        bit        held;
+        bit        took_new;
+        bit [11:0] target;
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        string     what;
 
         source_gap_percent = 0;
         sink_ready_percent = 100;
@@ -2077,6 +2244,135 @@ module zoomraster_tb;
             fail("no back-to-back write met a settings fetch, so the sweep did not cover one");
         if (old_points == 0 || new_points == 0)
             fail("the sweep did not reach both sides of the settings fetch");
+
+        // setting write swept over the fetch answer
+        // Two records per clk_core phase poll STATUS at alternate pclk edges to
+        // find the edges at which STATUS[3] rises and falls. The same record is
+        // then presented at the same point of the 60 ns pattern of the two
+        // clocks, and one setting write ends its setup phase at each edge
+        // around the answer. The old and the new value differ in pacing, so the
+        // record port shows which one the fetch copied.
+        held_points = 0;
+        old_points = 0;
+        new_points = 0;
+        for (int phase = 0; phase < answer_phases; phase++) begin
+            if (phase > 0)
+                shift_core_phase(1.0);
+            if (phase % 2 == 0) begin
+                record = add_record(32'h1, 32'h0C7, 32'h0C7, 32'h1357_9BDF, level_word(-300, 6), level_word(-300, 6), 12);
+                target = ADDRESS_MAIN_DECIMATION;
+                old_value = 32'h0C7;
+                new_value = 32'h0;
+            end else begin
+                record = add_record(32'h0, 32'h0, 32'h0, 32'h1357_9BDF, level_word(-300, 6), level_word(-300, 6), 12);
+                target = ADDRESS_CONTROL;
+                old_value = 32'h0;
+                new_value = 32'h1;
+            end
+            set_phase($sformatf("setting write of 0x%03h swept over the fetch answer, clk_core phase step %0d", target, phase));
+            write_record_settings(record);
+
+            // answer edges
+            for (int pass = 0; pass < 2; pass++) begin
+                record_events = event_count[EVENT_RECORD];
+                apb_acquire();
+                align_pclk_pattern(base);
+                job = make_job(record, 0, 1'b0);
+                if (pass == 1) begin
+                    @(posedge pclk);
+                    #1;
+                end
+                for (int i = 0; i < 16; i++) begin
+                    burst_write[i]   = 1'b0;
+                    burst_address[i] = ADDRESS_STATUS;
+                end
+                apb_burst(16, 1'b1, EXPECT_OK);
+                apb_release();
+                for (int i = 0; i < 16; i++)
+                    answer_high[pass + 2 * i] = burst_read[i][3];
+                wait_job_done(job, 4000, "record polling STATUS");
+                wait_events(EVENT_RECORD, record_events + 1, 4000, "record polling STATUS");
+                if (job_stalls[job] != 0)
+                    fail("record with the old setting paused the port, so the outcomes cannot be told apart");
+            end
+            rise = -1;
+            fall = -1;
+            for (int m = 0; m < 32; m++) begin
+                if (rise < 0 && answer_high[m])
+                    rise = m;
+                else if (rise >= 0 && fall < 0 && !answer_high[m])
+                    fall = m;
+            end
+            if (rise < 3 || fall < 0 || fall > 30) begin
+                fail($sformatf("STATUS[3] rose at pclk edge %0d and fell at edge %0d after the record was presented, outside the sweep", rise, fall));
+                continue;
+            end
+            $display("   STATUS[3] high after pclk edges %0d to %0d from the record's presentation", rise, fall - 1);
+
+            // one write per edge, from two edges before the answer to one after its fall
+            for (int m = rise - 2; m <= fall + 1; m++) begin
+                what = $sformatf("write of 0x%03h ending its setup phase at the answer's edge %s", target, signed_text(m - rise));
+                record_events = event_count[EVENT_RECORD];
+                apb_acquire();
+                align_pclk_pattern(base);
+                job = make_job(record, 0, 1'b0);
+                repeat (m - 1)
+                    @(posedge pclk);
+                if (m > 1)
+                    #1;
+                burst_write[0]   = 1'b1;
+                burst_address[0] = target;
+                burst_data[0]    = new_value;
+                burst_strobe[0]  = 4'hF;
+                burst_write[1]   = 1'b0;
+                burst_address[1] = ADDRESS_STATUS;
+                apb_burst(2, 1'b1, EXPECT_OK);
+                apb_release();
+                held = burst_waits[0] > 0;
+                finished = burst_end_edge[0] - base;
+                answer_after = burst_read[1][3];
+                wait_job_done(job, 8000, what);
+                wait_events(EVENT_RECORD, record_events + 1, 4000, what);
+                took_new = job_stalls[job] != 0;
+
+                // held exactly while the answer is high on either side of the edge
+                if (!held && (answer_high[m - 1] || answer_high[m]))
+                    fail($sformatf("%s completed with no wait state while STATUS[3] was high", what));
+                if (held && !answer_high[m - 1] && !answer_high[m])
+                    fail($sformatf("%s was held with STATUS[3] low", what));
+                if (held && (answer_after || finished <= fall))
+                    fail($sformatf("%s completed at edge %s, before the answer fell at edge %s", what, signed_text(finished - rise), signed_text(fall - rise)));
+                if (took_new != (!held && m < rise))
+                    fail($sformatf("%s (%0d wait states, taken at edge %s): the record ran with the %s value", what,
+                                   burst_waits[0], signed_text(finished - rise), took_new ? "new" : "old"));
+                check_register(target, new_value, what);
+                apb_write(target, old_value);
+                if (held)
+                    held_points++;
+                if (took_new)
+                    new_points++;
+                else
+                    old_points++;
+            end
+        end
+        $display("   answer sweep: %0d held writes, %0d records with the new value, %0d with the old", held_points, new_points, old_points);
+        if (answer_phases > 0 && (held_points == 0 || new_points == 0))
+            fail("the answer sweep did not reach both sides of the answer");
+        clear_planes("after the answer sweep");
+    endtask
+
+    function automatic string signed_text(int value);
+        return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+    endfunction
+
+    // Waits for a pclk edge at a fixed point of the 60 ns pattern of pclk and
+    // clk_core, and returns 1 ns after it.
+    task automatic align_pclk_pattern(output int base);
+        @(posedge pclk);
+        while (pclk_count % 3 != 0)
+            @(posedge pclk);
+        base = pclk_count;
+        #1;
     endtask
 
     // =========================================================================
@@ -2349,6 +2645,17 @@ module zoomraster_tb;
         longint    start;
         longint    reset_cycle;
         int        first;
+        int        fill;
+        int        golden_main;
+        int        golden_zoom;
+        int        ran;
+        int        lost;
+        int        main_state;
+        int        zoom_state;
+        bit        done;
+        real       offset;
+        string     what;
+        bit [31:0] handover_command [3] = '{32'h4, 32'h2, 32'h8};
 
         source_gap_percent = 0;
         sink_ready_percent = 100;
@@ -2588,8 +2895,109 @@ module zoomraster_tb;
         if (before_side == 0 || after_side == 0)
             fail("presetn done sweep did not reach both sides of the done event");
 
+        // golden planes for the hand-over sweep
+        set_phase("presetn swept over a command hand-over");
+        clear_planes("before the hand-over sweep");
+        fill = add_record(32'h3, 32'h0, 32'h0, 32'h2A5A_1C3F, level_word(250, 10), level_word(150, 12), 8);
+        fill_planes(fill, "golden planes for the hand-over sweep");
+        readout(2'b11, "golden planes for the hand-over sweep");
+        take_plane("golden main");
+        if (plane_hits() == 0)
+            fail("hand-over record left the main plane empty");
+        golden_main = save_golden();
+        take_plane("golden zoom");
+        if (plane_hits() == 0 || plane_mismatches(PLANE_GOLDEN, golden_main) == 0)
+            fail("hand-over record left the zoom plane empty or equal to the main plane");
+        golden_zoom = save_golden();
+
+        // A command is lost or runs as written. A clear streams nothing, and
+        // the plane it names is the only one that may change.
+        foreach (handover_command[c]) begin
+            ran = 0;
+            lost = 0;
+            for (int step = 0; step < handover_steps; step++) begin
+                offset = 1.0 + (real'(step) + real'(c) / 3.0) * 78.0 / real'(handover_steps);
+
+                // The write ends at a pclk edge. An offset on a multiple of the
+                // pclk period moves by 0.5 ns, since presetn asserted or released
+                // on a pclk edge has no defined outcome.
+                if (offset - PCLK_PERIOD_NS * $floor(offset / PCLK_PERIOD_NS) < 0.25)
+                    offset += 0.5;
+                what = $sformatf("COMMAND 0x%0h, presetn %0.1f ns after the write", handover_command[c], offset);
+                fill_planes(fill, what);
+                for (int b = 0; b < 5; b++)
+                    events_before[b] = event_count[b];
+                apb_write(ADDRESS_COMMAND, handover_command[c]);
+                wait_until(burst_end_time[0] + offset);
+                apb_reset_restore(RESET_MINIMUM_NS);
+                wait_stream_idle(CLEAR_CYCLES + 100, readout_limit(1), what);
+                wait_core_cycles(50);
+
+                // stream
+                streamed = beat_queue.size();
+                if (streamed == PLANE_BEATS) begin
+                    take_plane({what, ", stream"});
+                    if (plane_mismatches(PLANE_GOLDEN, golden_main) == 0)
+                        fail($sformatf("%s: the command streamed the main plane", what));
+                    else if (handover_command[c] != 32'h2)
+                        fail($sformatf("%s: a clear streamed a plane", what));
+                    else if (plane_mismatches(PLANE_GOLDEN, golden_zoom) != 0)
+                        fail($sformatf("%s: the zoom readout streamed neither plane", what));
+                end else if (streamed != 0) begin
+                    fail($sformatf("%s: %0d beats streamed", what, streamed));
+                    beat_queue.delete();
+                end
+                for (int b = 1; b < 5; b++)
+                    if (event_count[b] != events_before[b])
+                        fail($sformatf("%s: IRQ_STATUS[%0d] raised", what, b));
+                check_register(ADDRESS_COMMAND, 32'h0, what);
+
+                // planes kept or cleared
+                readout(2'b11, what);
+                take_plane({what, ", main plane"});
+                main_state = plane_mismatches(PLANE_GOLDEN, golden_main) == 0 ? 1 : plane_mismatches(PLANE_ZERO, 0) == 0 ? 0 : 2;
+                take_plane({what, ", zoom plane"});
+                zoom_state = plane_mismatches(PLANE_GOLDEN, golden_zoom) == 0 ? 1 : plane_mismatches(PLANE_ZERO, 0) == 0 ? 0 : 2;
+                case (handover_command[c])
+                    32'h4:   done = main_state == 0;
+                    32'h8:   done = zoom_state == 0;
+                    default: done = streamed == PLANE_BEATS;
+                endcase
+                if (main_state != int'(!(handover_command[c] == 32'h4 && done)))
+                    fail($sformatf("%s: main plane %s afterwards", what, plane_state_name(main_state)));
+                if (zoom_state != int'(!(handover_command[c] != 32'h4 && done)))
+                    fail($sformatf("%s: zoom plane %s afterwards", what, plane_state_name(zoom_state)));
+                if (done)
+                    ran++;
+                else
+                    lost++;
+            end
+            $display("   hand-over sweep of COMMAND 0x%0h: %0d lost, %0d run", handover_command[c], lost, ran);
+            if (ran == 0 || lost == 0)
+                fail($sformatf("presetn sweep over COMMAND 0x%0h did not reach both sides of the hand-over", handover_command[c]));
+        end
+
         set_phase("mid_record after the register reset sweeps");
         run_case(CASE_MID_RECORD, "mid_record after the sweeps");
+    endtask
+
+    function automatic string plane_state_name(int state);
+        case (state)
+            0:       return "cleared";
+            1:       return "kept";
+            default: return "changed";
+        endcase
+    endfunction
+
+    // Runs a short record over empty planes and waits for its record-done event.
+    task automatic fill_planes(int record, string what);
+        int job;
+        int record_events;
+        write_record_settings(record);
+        record_events = event_count[EVENT_RECORD];
+        job = make_job(record, 0, 1'b1);
+        wait_job_done(job, record_bound(record), {what, ", filling record"});
+        wait_events(EVENT_RECORD, record_events + 1, 4000, {what, ", filling record"});
     endtask
 
     // =========================================================================
@@ -2895,13 +3303,15 @@ module zoomraster_tb;
             "workload":       watchdog_us = 1500;
             "cases":          watchdog_us = 6000;
             "settings_sweep": watchdog_us = 8000;
-            "reset_apb":      watchdog_us = 8000;
+            "reset_apb":      watchdog_us = 12000;
             default:          watchdog_us = 5000;
         endcase
         void'($value$plusargs("watchdog_us=%d", watchdog_us));
         void'($value$plusargs("fetch_sweep=%d", fetch_sweep_cycles));
         void'($value$plusargs("apb_fetch_sweep=%d", apb_fetch_sweep_cycles));
         void'($value$plusargs("command_sweep=%d", command_sweep_cycles));
+        void'($value$plusargs("handover_steps=%d", handover_steps));
+        void'($value$plusargs("answer_phases=%d", answer_phases));
         void'($value$plusargs("sweep_offsets=%d", sweep_offsets));
         void'($value$plusargs("reset_iterations=%d", reset_iterations));
         void'($value$plusargs("gap_percent=%d", gap_override));
