@@ -1,6 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_procs.tcl : clock tree walks and delay cells, for post_cts.tcl and
-# clock_balance.tcl
+# clock_procs.tcl : clock tree walks, sink groups and delay cells
 # -----------------------------------------------------------------------------
 
 proc is_buffer {cell} {
@@ -92,10 +91,9 @@ set ::delay_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_
                     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set ::delay_ladder_delays {0.20 0.25 0.30 0.35 0.50 0.60 0.75 1.00}
 
-# Leaf groups of a clock: the head buffer of each group, with the register
-# clock pins behind it. A group is the parent net when it drives only leaf
-# buffers, else the single leaf.
-proc leaf_groups {clock} {
+# Leaf nets of a clock, each with the register clock pins on it: nets with
+# registers whose driver is a buffer.
+proc clock_leaves {clock} {
     set block [ord::get_db_block]
     set root [get_nets [[[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet] getName]]
     set leaves {}
@@ -106,6 +104,14 @@ proc leaf_groups {clock} {
             dict set leaves [get_full_name $net] $registers
         }
     }
+    return $leaves
+}
+
+# Leaf groups of a clock: the head buffer of each group, with the register
+# clock pins behind it. A group is the parent net when it drives only leaf
+# buffers, else the single leaf.
+proc leaf_groups {clock} {
+    set leaves [clock_leaves $clock]
     set groups {}
     dict for {name registers} $leaves {
         set leaf_buffer   [driver_cell [get_nets $name]]
@@ -165,6 +171,64 @@ proc clear_of_macros {x y margin} {
 proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cuts nodes {x y iterm} in two until each group holds at most fanout nodes
+# within span. With separate set, nodes on two sides of a macro are parted
+# first, since no wire below met5 crosses one. Otherwise the cut is at the
+# middle of the longer side of their box.
+proc node_groups {nodes fanout span separate} {
+    set xs     [lmap node $nodes {lindex $node 0}]
+    set ys     [lmap node $nodes {lindex $node 1}]
+    set left   [tcl::mathfunc::min {*}$xs]
+    set right  [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top    [tcl::mathfunc::max {*}$ys]
+    if {[llength $nodes] == 1} {
+        return [list $nodes]
+    }
+    set axis ""
+    if {$separate} {
+        foreach box [clock_macro_boxes] {
+            lassign $box macro_left macro_bottom macro_right macro_top
+            if {$bottom < $macro_bottom && $top > $macro_top && $left < $macro_right && $right > $macro_left} {
+                lassign [list 1 $macro_bottom] axis cut
+                break
+            }
+            if {$left < $macro_left && $right > $macro_right && $bottom < $macro_top && $top > $macro_bottom} {
+                lassign [list 0 $macro_left] axis cut
+                break
+            }
+        }
+    }
+    if {$axis eq ""} {
+        if {[llength $nodes] <= $fanout && max($right - $left, $top - $bottom) <= $span} {
+            return [list $nodes]
+        }
+        set axis [expr {$right - $left >= $top - $bottom ? 0 : 1}]
+        set cut  [expr {$axis ? ($bottom + $top) / 2 : ($left + $right) / 2}]
+    }
+    set low  {}
+    set high {}
+    foreach node $nodes {
+        if {[lindex $node $axis] <= $cut} {
+            lappend low $node
+        } else {
+            lappend high $node
+        }
+    }
+    if {![llength $low] || ![llength $high]} {
+        set sorted [lsort -integer -index $axis $nodes]
+        set half   [expr {[llength $sorted] / 2}]
+        set low    [lrange $sorted 0 [expr {$half - 1}]]
+        set high   [lrange $sorted $half end]
+    }
+    return [concat [node_groups $low $fanout $span $separate] [node_groups $high $fanout $span $separate]]
 }
 
 # Splits a clock net until no load lies more than reach (database units)

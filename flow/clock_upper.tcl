@@ -25,59 +25,6 @@ set upper_margin  5
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Cuts nodes {x y iterm} in two until each group holds at most fanout nodes
-# within span. With separate set, nodes on two sides of a macro are parted
-# first, since no wire below met5 crosses one. Otherwise the cut is at the
-# middle of the longer side of their box.
-proc upper_groups {nodes fanout span separate} {
-    set xs     [lmap node $nodes {lindex $node 0}]
-    set ys     [lmap node $nodes {lindex $node 1}]
-    set left   [tcl::mathfunc::min {*}$xs]
-    set right  [tcl::mathfunc::max {*}$xs]
-    set bottom [tcl::mathfunc::min {*}$ys]
-    set top    [tcl::mathfunc::max {*}$ys]
-    if {[llength $nodes] == 1} {
-        return [list $nodes]
-    }
-    set axis ""
-    if {$separate} {
-        foreach box [clock_macro_boxes] {
-            lassign $box macro_left macro_bottom macro_right macro_top
-            if {$bottom < $macro_bottom && $top > $macro_top && $left < $macro_right && $right > $macro_left} {
-                lassign [list 1 $macro_bottom] axis cut
-                break
-            }
-            if {$left < $macro_left && $right > $macro_right && $bottom < $macro_top && $top > $macro_bottom} {
-                lassign [list 0 $macro_left] axis cut
-                break
-            }
-        }
-    }
-    if {$axis eq ""} {
-        if {[llength $nodes] <= $fanout && max($right - $left, $top - $bottom) <= $span} {
-            return [list $nodes]
-        }
-        set axis [expr {$right - $left >= $top - $bottom ? 0 : 1}]
-        set cut  [expr {$axis ? ($bottom + $top) / 2 : ($left + $right) / 2}]
-    }
-    set low  {}
-    set high {}
-    foreach node $nodes {
-        if {[lindex $node $axis] <= $cut} {
-            lappend low $node
-        } else {
-            lappend high $node
-        }
-    }
-    if {![llength $low] || ![llength $high]} {
-        set sorted [lsort -integer -index $axis $nodes]
-        set half   [expr {[llength $sorted] / 2}]
-        set low    [lrange $sorted 0 [expr {$half - 1}]]
-        set high   [lrange $sorted $half end]
-    }
-    return [concat [upper_groups $low $fanout $span $separate] [upper_groups $high $fanout $span $separate]]
-}
-
 set master [[ord::get_db] findMaster $upper_buffer]
 
 foreach clock_name $upper_clocks {
@@ -240,9 +187,9 @@ foreach clock_name $upper_clocks {
         set margin [expr {$upper_margin * $dbu}]
         set placed 0
         while {[llength $nodes] > 1} {
-            set groups [upper_groups $nodes $upper_fanout $span [expr {$level == 1}]]
+            set groups [node_groups $nodes $upper_fanout $span [expr {$level == 1}]]
             if {[llength $groups] == [llength $nodes]} {
-                set groups [upper_groups $nodes $upper_fanout inf 0]
+                set groups [node_groups $nodes $upper_fanout inf 0]
             }
 
             # A group of one gets no buffer, since such buffers only added

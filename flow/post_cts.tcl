@@ -116,6 +116,134 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Long leaves split
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs the sinks of a sparse region on the nearest leaf. On
+# R28's base global routes three leaves reaching 340 to 619 um from their
+# buffers gave 28 register clock pins 0.165 to 0.219 ns of slew at the
+# typical corner, against sign-off's 0.150 ns. A leaf whose sinks lie more
+# than leaf_reach from its buffer or span more than leaf_reach is cut into
+# groups within leaf_reach. The buffer moves to the centre of the group
+# nearest it, and every other group gets a buffer of the same master at its
+# centre, fed from the same net, so that it stays behind the same gate and
+# the upper levels are rebuilt above it. An SRAM clock pin joins the group
+# of its nearest register, since the read paths need it clocked with the
+# bank's registers. Where no register of the leaf lies within leaf_reach, as
+# for the write ports of the r1 banks and the transform memories on R29's
+# base tree (300 to 540 um from any register behind the same gate), the pin
+# gets a leaf of its own.
+set leaf_reach   [expr {150 * $dbu}]
+set leaf_margin  [expr {5 * $dbu}]
+set leaf_count   0
+set leaf_splits  0
+set leaf_added   0
+set reach_before 0
+set reach_after  0
+foreach clock [all_clocks] {
+    dict for {name registers} [clock_leaves $clock] {
+        incr leaf_count
+        set net    [sta::sta_to_db_net [get_nets $name]]
+        set buffer [[$net getFirstOutput] getInst]
+        lassign [inst_centre $buffer] driver_x driver_y
+        set nodes    {}
+        set memories {}
+        set reach    0
+        foreach pin $registers {
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [pin_centre $iterm] x y
+            set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend memories [list $x $y $iterm]
+            } else {
+                lappend nodes [list $x $y $iterm]
+            }
+        }
+        set xs   [lmap node [concat $nodes $memories] {lindex $node 0}]
+        set ys   [lmap node [concat $nodes $memories] {lindex $node 1}]
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        set reach_before [expr {max($reach_before, $reach)}]
+        if {![llength $nodes] || max($reach, $span) <= $leaf_reach} {
+            set reach_after [expr {max($reach_after, $reach)}]
+            continue
+        }
+
+        set groups [node_groups $nodes inf $leaf_reach 1]
+        foreach memory $memories {
+            lassign $memory memory_x memory_y
+            set best  ""
+            set index 0
+            foreach group $groups {
+                foreach node $group {
+                    set length [expr {abs([lindex $node 0] - $memory_x) + abs([lindex $node 1] - $memory_y)}]
+                    if {$best eq "" || $length < $shortest} {
+                        lassign [list $index $length] best shortest
+                    }
+                }
+                incr index
+            }
+            if {$shortest <= $leaf_reach} {
+                lset groups $best [concat [lindex $groups $best] [list $memory]]
+            } else {
+                lappend groups [list $memory]
+            }
+        }
+
+        # Group centres, the buffer's own group first
+        set centres {}
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+            lassign [clear_of_macros $x $y $leaf_margin] x y
+            lappend centres [list $x $y $group [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        }
+        set centres [lsort -integer -index 3 $centres]
+
+        set input  [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]]]
+        set master [$buffer getMaster]
+        set split  0
+        foreach centre $centres {
+            lassign $centre x y group
+            if {$split} {
+                set inst   [odb::dbInst_create $block $master [$buffer getName]_part_$split]
+                set output [odb::dbNet_create $block [$net getName]_part_$split]
+                $output setSigType CLOCK
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $input
+                    } elseif {[$iterm isOutputSignal]} {
+                        $iterm connect $output
+                    }
+                }
+                foreach node $group {
+                    [lindex $node 2] disconnect
+                    [lindex $node 2] connect $output
+                }
+            } else {
+                set inst $buffer
+            }
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            foreach node $group {
+                set reach_after [expr {max($reach_after, abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y))}]
+            }
+            incr split
+        }
+        incr leaf_splits [expr {$split > 1}]
+        incr leaf_added  [expr {$split - 1}]
+        utl::info FLW 997 [format "%s: %d sinks up to %.0f um from their buffer and %.0f um across, %s." $name \
+            [llength $registers] [expr {double($reach) / $dbu}] [expr {double($span) / $dbu}] \
+            [expr {$split > 1 ? "split into $split leaves" : "buffer moved to their centre"}]]
+    }
+}
+source $::env(FLOW_DIR)/pre_legalize.tcl
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 998 [format "%d of %d clock leaves split, %d leaf buffers added, sinks up to %.0f um from their leaf buffers (%.0f um before)." \
+    $leaf_splits $leaf_count $leaf_added [expr {double($reach_after) / $dbu}] [expr {double($reach_before) / $dbu}]]
+
+# -----------------------------------------------------------------------------
 # Upper levels of the clock trees
 # -----------------------------------------------------------------------------
 

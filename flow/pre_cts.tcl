@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/pre_legalize.tcl
+source $::env(FLOW_DIR)/clock_procs.tcl
 
 # The tree builder puts macro clock pins on a shallow tree of their own and
 # pads it with delay buffers to meet the registers, which clocked the SRAMs up
@@ -77,11 +78,6 @@ proc clock_region {x y} {
         }
     }
     return "c${column}r[expr {$y >= $outline(spine_bottom) * $dbu}]"
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc gated_output {inst} {
