@@ -123,3 +123,9 @@ R28,base,5_5_eco ECO rounds 1 and 2 (307 and 72 cells; setup margin 0.05 ns) on 
 R28,deep,5_5_eco ECO rounds 1 and 2 (230 and 84 cells; setup margin 0.05 ns) on the flow's extraction,0.38,,,,0 router,
 P28,base,R27 5_5_eco: net of the one short routed again from its guides (short stays through 11 rounds; cells under a met4 VGND strap's via stack),,,,,1 short,
 P29,base,R27 5_5_eco: cells at the marker moved off it and rerouted (short cleared; 9 shorts among twiddle nets after 8 rounds; not adopted),,,,,9 router,
+R29,base,5_1_grt after the last repair (mended register domain; leaf groups spread 2.286 to 1.533 ns; port registers -0.187..+0.244 ns),,,,0,,
+R29,deep,5_1_grt after the last repair (leaf groups spread 2.608 to 1.858 ns; port registers -0.298..+0.820 ns),,,,0,,
+R29,base,5_2_route rounds 0 to 20 (1 h 41 min; 6 threads),,,,,4 router,
+R29,deep,5_2_route rounds 0 to 20 (2 h 23 min; 7 threads),,,,,24 router,
+R29,base,6_final at sign-off (setup +0.805 ns; clock-pin slew 470.07 ps at tt; 61 slew pins at ss),0.805,,0.056,,0 routing,
+P31,base,R29 3_place: leaf split before the upper rebuild (clock pins over 150 ps at tt on a global route 48 to 2),,,,,,

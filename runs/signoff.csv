@@ -1,19 +1,19 @@
 name,figure,value
 zoomraster-base,bench_record_stall_cycles,0
 zoomraster-base,bench_spectrum_interval_cycles,257
-zoomraster-base,cell_area_um2,654329
+zoomraster-base,cell_area_um2,662170
 zoomraster-base,core_area_um2,5.3083e+06
 zoomraster-base,die_area_um2,5.35728e+06
-zoomraster-base,excepted_endpoints,2308
+zoomraster-base,excepted_endpoints,2290
 zoomraster-base,exceptions,20
-zoomraster-base,hold_slack_ns,0.074457
+zoomraster-base,hold_slack_ns,0.056411
 zoomraster-base,max_delays_ns,72
 zoomraster-base,period_ns,12
-zoomraster-base,power_mw,195.907
-zoomraster-base,setup_slack_ns,-0.616886
-zoomraster-base,synth_cells,67237
-zoomraster-base,timed_endpoints,42783
-zoomraster-base,wire_length_um,3.37915e+06
+zoomraster-base,power_mw,196.959
+zoomraster-base,setup_slack_ns,0.805347
+zoomraster-base,synth_cells,67058
+zoomraster-base,timed_endpoints,42502
+zoomraster-base,wire_length_um,3.20078e+06
 zoomraster-deep,bench_record_stall_cycles,0
 zoomraster-deep,bench_spectrum_interval_cycles,257
 zoomraster-deep,cell_area_um2,636365

@@ -9,14 +9,31 @@ selector that feeds 8-bit saturating counters. It is a flat sky130hd block with
 ten 512 x 32 SRAMs at 83.33 MHz, in an L-shaped outline, delivered in two
 revisions (`base` and `deep`) from one netlist.
 
-![Final base revision](runs/zoomraster_base_r25_final.png)
+![Final base revision](runs/zoomraster_base_r29_final.png)
 
-*Base revision, final layout of run R25 (commit b2e00aa for the ECO and the
-final step). The SRAMs are grey, and blue shows the density of standard
-cells. The notch is at the north-east corner.*
+*Base revision, final layout of run R29 (flow and RTL of commit e13d383).
+The SRAMs are grey, and blue shows the density of standard cells. The notch
+is at the north-east corner.*
 
-**The design is not signed off.** The newest base layout at sign-off is
-R27's (below), which fails on one routing short. The last verdict without a
+**The design is not signed off.** Run R29 (`runs/full_pass_eleventh.rst`)
+built both revisions from the RTL with the mended register domain (the
+command code kept through presetn, a setting write held at the fetch
+answer's edge, no APB transfer completed in reset). The base revision's
+final layout gives **SIGNOFF FAIL** with 21 checks passed: setup and hold
+are met in both modes at every corner (+0.805 / +0.056 ns), routing, DRC,
+LVS and the port-register skew are clean, and it fails on clock-pin slew
+at tt (470.07 ps on 47 pins, leaves up to 1,036 um long) and on slew at
+61 pins at ss and 21 at tt. Both now stand in `signoff/pending` with
+R29's figures, and the rows that R29 no longer needed (R27's short, setup
+miss and port-register skew), whose presence failed routing, LVS and slack,
+are removed. The flow's leaf split (probe P31, in the flow after
+e13d383) took the same placement to 2 clock pins over on a global route,
+but has not yet built a routed layout. R29's deep revision was still in its
+ECO route (41 violations) when this was written, so its rows in
+`signoff/pending` still give R27's figures.
+
+The paragraphs below give the earlier runs. The newest base layout at
+sign-off before R29 is R27's, which fails on one routing short. The last verdict without a
 failure is R25's (`runs/full_pass_seventh.rst`): the base revision's final layout gives
 **SIGNOFF OPEN** with its setup miss (ss -0.617 ns on 7 paths from the
 input `plane_tready`) on the pending list, 25 checks passed; open are
@@ -97,9 +114,9 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, routed and extracted | 0 or more | base ss -0.039 ns (2 endpoints inside the zoom transform), tt +2.023 ns, ff +2.379 ns (R27; R25: ss -0.617 ns from the input plane_tready); deep ss -0.568 ns (1 endpoint, landing_valid to rec_tready, R27, other corners not yet read; R17: ss -17.234 ns on 98 endpoints, tt -3.531 ns, ff +2.612 ns) | R27, R25 and R17, signoff |
+| Setup, func, routed and extracted | 0 or more | base +0.805 ns at worst over corners (R29); base ss -0.039 ns (2 endpoints inside the zoom transform), tt +2.023 ns, ff +2.379 ns (R27; R25: ss -0.617 ns from the input plane_tready); deep ss -0.568 ns (1 endpoint, landing_valid to rec_tready, R27, other corners not yet read; R17: ss -17.234 ns on 98 endpoints, tt -3.531 ns, ff +2.612 ns) | R27, R25 and R17, signoff |
 | Setup, shift | 0 or more | base ss +16.332 ns (R27); deep ss +9.926 ns (R17) | R27 and R17, signoff |
-| Hold at ss, tt and ff, both modes | 0 or more | base +0.347 / +0.188 / +0.089 ns (R27); deep +0.329 / +0.119 / +0.033 ns (R17) | R27 and R17, signoff |
+| Hold at ss, tt and ff, both modes | 0 or more | base +0.056 ns at worst (R29); base +0.347 / +0.188 / +0.089 ns (R27); deep +0.329 / +0.119 / +0.033 ns (R17) | R27 and R17, signoff |
 | Recovery and removal | 0 or more | base recovery at ss +3.974 ns, removal at ff +0.359 ns (R25); deep recovery at ss +2.417 ns (R17) | R25 and R17, signoff |
 | Starting utilization | base 42%, deep at most 48% | base 27.64%, deep 29.48%; three floorplans at 42% left 360,653, 330,722 and 62,026 units of global-route overflow | R23 floorplan; P6, P7, P13 |
 | Final utilization (cells over the core less macros) | at most 70% | base 37.36% (R25); deep 39.14% (R17) | R25 and R17, make utilization |
@@ -114,12 +131,12 @@ Each figure names the run that made it (records in `runs/`).
 | Gate-level bench, synthesized and final netlists | pass | pass (R25 base; R17 both revisions) | R25 and R17, signoff gatesim |
 | Equivalence of the final netlist | proved | proved (R25 base; R17 both revisions) | R25 and R17, signoff equiv and rtl |
 | West, east and south pins equal between revisions | identical | 75 identical, 91 notch pins moved by -73.44 um in order | R17, make compare-pins |
-| Routing on met1 to met4 | clean | base 1 short, twiddle/_0639_ to VGND on met1 (R27; R25 clean); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R27 and R17, signoff routing |
-| DRC, LVS | clean | base DRC clean, LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
+| Routing on met1 to met4 | clean | base clean (R29); base 1 short, twiddle/_0639_ to VGND on met1 (R27; R25 clean); deep 1,941 violations (R17; R25's route: 200 before its ECO, 141 after the ECO's first route, which was stopped) | R27 and R17, signoff routing |
+| DRC, LVS | clean | base clean (R29); base DRC clean, LVS 1 short, no SRAM-edge contact (R27; R25 clean in both); deep 1,938 DRC markers, 18 shorts (one joins VPWR and VGND), 7,888 SRAM-edge contacts (R17) | R27 and R17, signoff |
 | Antennas | clean | base clean (R27); deep clean (R27; R17: 127 nets) | R27, signoff |
-| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 2.276 to 8.180 ns, skew 1.242 ns over registers and SRAM pins (R27; R25: 1.985 to 7.120 ns, 1.765 ns); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R27 and R17, make clock-tree |
-| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base 0.658 ns at ss (4 of 108), 197.84 ps at tt on 10 pins (R27; R25: 0.958 ns, 203.91 ps); deep 0.248 ns, 131.1 ps (R17) | R27 and R17, signoff clocks |
-| Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 18 pins at ss (worst 1.071 ns), none at tt or ff, no capacitance over; scan_in[5] without a port buffer (R27; R25: 750 pins at ss); deep 3,140 and 34 pins (R17) | R27 and R17, signoff electrical |
+| Clock insertion delay and skew, ss (project limits 2.5 ns, 0.40 ns) | | clk_core base 2.238 to 8.265 ns, skew 1.998 ns late and 1.807 ns early (R29); base 2.276 to 8.180 ns, skew 1.242 ns over registers and SRAM pins (R27; R25: 1.985 to 7.120 ns, 1.765 ns); deep 2.149 to 6.515 ns, skew 0.937 ns (R17) | R27 and R17, make clock-tree |
+| Port-register skew, clock-pin slew | 0.5 ns, 150 ps | base within 0.5 ns, 470.07 ps at tt on 47 pins (R29); base 0.658 ns at ss (4 of 108), 197.84 ps at tt on 10 pins (R27; R25: 0.958 ns, 203.91 ps); deep 0.248 ns, 131.1 ps (R17) | R27 and R17, signoff clocks |
+| Slew and capacitance, every corner | Liberty's and the SDC's limits | base: slew over 0.75 ns at 61 pins at ss and 21 at tt, worst 1.31 ns, no capacitance over (R29); base: slew over 0.75 ns at 18 pins at ss (worst 1.071 ns), none at tt or ff, no capacitance over; scan_in[5] without a port buffer (R27; R25: 750 pins at ss); deep 3,140 and 34 pins (R17) | R27 and R17, signoff electrical |
 | Static IR drop | 3% per rail | base 0.89% (16.1 mV, R25); VPWR 0.82%, VGND 0.89% in both revisions (R17) | R25 and R17, signoff ir |
 | Die bounding box | at most 4,710,000 um2 | 3002.42 x 1784.32 um, 5,357,278 um2 (R17: 3002.42 x 1778.88 um) | R23 floorplan |
 | Global-route overflow after the tree and repair | 0 | 0 in both revisions | R23 |
