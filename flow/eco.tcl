@@ -58,6 +58,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 
+# Nets over the slew limit whose routes run far round the macros get a
+# repeater halfway along the route, and shorter ones a stronger driver
+# (eco_repeaters.tcl), before the repair, which rebuffers a net on a straight
+# Steiner estimate of its wire.
+source $::env(FLOW_DIR)/eco_repeaters.tcl
+eco_repeaters::insert
+
 # Antennas that detailed routing left over the rule get their diodes first,
 # on the detailed routes, so that timing repair sees them. The diodes are
 # new cells, so their nets are routed again below with the rest. Tie cells

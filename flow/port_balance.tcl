@@ -163,10 +163,60 @@ foreach clock [all_clocks] {
         set changed 0
         set held    {}
 
-        # Cells in place move a step toward the mean, and one that has
-        # overshot steps back once and stays.
+        # A cell at the ladder's last step whose registers are still early
+        # gets a second cell ahead of it, which then steps like the others:
+        # on R30's base global route plane_readout/bank_clear_main came
+        # 1.293 ns before the mean, and one cell of 0.85 ns left it 0.454 ns
+        # early, outside sign-off's 0.5 ns of port-register skew with the
+        # late registers at +0.158 ns.
         dict for {cell entry} $cells {
             lassign $entry names step settled
+            set offset [mean_offset $offsets $names]
+            set room   [setup_room $names launch]
+            if {$settled || $offset >= -$port_window || $step < [llength $port_ladder] - 1
+                || $room < [lindex $port_ladder_delays 0]} {
+                continue
+            }
+            set gap  [expr {-$offset}]
+            set next 0
+            foreach delay $port_ladder_delays {
+                if {$delay <= $room && abs($delay - $gap) < abs([lindex $port_ladder_delays $next] - $gap)} {
+                    set next [lsearch -exact $port_ladder_delays $delay]
+                }
+            }
+            set last  [$block findInst $cell]
+            set input [[$last findITerm A] getNet]
+            lassign [inst_centre $last] x y
+            lassign [clear_of_macros $x $y [expr {5 * $dbu}]] x y
+            set index [incr ::clock_port_delays]
+            while {[$block findInst clock_port_delay_$index] ne "NULL" || [$block findNet clknet_port_delay_$index] ne "NULL"} {
+                set index [incr ::clock_port_delays]
+            }
+            set master [[ord::get_db] findMaster [lindex $port_ladder $next]]
+            set inst   [odb::dbInst_create $block $master clock_port_delay_$index]
+            set output [odb::dbNet_create $block clknet_port_delay_$index]
+            $output setSigType CLOCK
+            [$inst findITerm A] connect $input
+            [$inst findITerm X] connect $output
+            [$last findITerm A] disconnect
+            [$last findITerm A] connect $output
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            dict set cells $cell [list $names $step 2]
+            dict set cells clock_port_delay_$index [list $names $next 0]
+            dict set touched [$input getName] 1
+            dict set touched clknet_port_delay_$index 1
+            incr changed
+        }
+
+        # Cells in place move a step toward the mean, and one that has
+        # overshot steps back once and stays. A cell with a second one ahead
+        # of it (settled 2) stays at its step.
+        dict for {cell entry} $cells {
+            lassign $entry names step settled
+            if {$settled == 2} {
+                continue
+            }
             set offset [mean_offset $offsets $names]
             set room   [setup_room $names launch]
             if {!$settled && $offset < -$port_window && $step < [llength $port_ladder] - 1
