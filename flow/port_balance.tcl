@@ -164,17 +164,21 @@ foreach clock [all_clocks] {
         set held    {}
 
         # A cell at the ladder's last step whose registers are still early
-        # gets a second cell ahead of it, which then steps like the others:
-        # on R30's base global route plane_readout/bank_clear_main came
-        # 1.293 ns before the mean, and one cell of 0.85 ns left it 0.454 ns
-        # early, outside sign-off's 0.5 ns of port-register skew with the
-        # late registers at +0.158 ns.
+        # gets a second cell ahead of it, where their launch paths have the
+        # setup slack for one, and then steps like the others; without the
+        # slack the registers are held. On R30's base global route
+        # plane_readout/bank_clear_main came 1.293 ns before the mean, and
+        # one cell of 0.85 ns left it 0.454 ns early, 0.046 ns inside
+        # sign-off's 0.5 ns; its launch paths had no room for a second.
         dict for {cell entry} $cells {
             lassign $entry names step settled
             set offset [mean_offset $offsets $names]
             set room   [setup_room $names launch]
-            if {$settled || $offset >= -$port_window || $step < [llength $port_ladder] - 1
-                || $room < [lindex $port_ladder_delays 0]} {
+            if {$settled || $offset >= -$port_window || $step < [llength $port_ladder] - 1} {
+                continue
+            }
+            if {$room < [lindex $port_ladder_delays 0]} {
+                lappend held {*}$names
                 continue
             }
             set gap  [expr {-$offset}]
