@@ -167,9 +167,9 @@ foreach clock [all_clocks] {
         # gets a second cell ahead of it, where their launch paths have the
         # setup slack for one, and then steps like the others; without the
         # slack the registers are held. On R30's base global route
-        # plane_readout/bank_clear_main came 1.293 ns before the mean, and
-        # one cell of 0.85 ns left it 0.454 ns early, 0.046 ns inside
-        # sign-off's 0.5 ns; its launch paths had no room for a second.
+        # plane_readout/bank_clear_main came 1.293 ns before the mean, one
+        # cell of 0.85 ns left it 0.454 ns early, and a second one ahead of
+        # it brought the port registers to -0.211 to +0.158 ns.
         dict for {cell entry} $cells {
             lassign $entry names step settled
             set offset [mean_offset $offsets $names]
