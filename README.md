@@ -28,9 +28,22 @@ R29's figures, and the rows that R29 no longer needed (R27's short, setup
 miss and port-register skew), whose presence failed routing, LVS and slack,
 are removed. The flow's leaf split (probe P31, in the flow after
 e13d383) took the same placement to 2 clock pins over on a global route,
-but has not yet built a routed layout. R29's deep revision was still in its
-ECO route (41 violations) when this was written, so its rows in
+but has not yet built a routed layout. R29's deep revision was stopped in
+its ECO route (187 violations at the last count), so its rows in
 `signoff/pending` still give R27's figures.
+
+Run R30 (`runs/full_pass_twelfth.rst`) builds both revisions with the leaf
+split, a second port-balance delay cell, and a new ECO step
+(`flow/eco_repeaters.tcl`) that puts a repeater halfway along each routed
+net over the slew limit whose route runs round the SRAM rows, and a
+stronger driver on shorter ones. Probe P32 ran that step in one ECO round on
+R29's base layout: the ECO route ended clean, and with sign-off's extraction
+settings only one net (5 pins at 0.85 ns, whose driver the step now also
+upsizes) stayed over 0.75 ns, against 61 pins at R29's sign-off. R30 had
+not finished detailed routing in either revision when this was written and
+has no sign-off verdict; its deep revision ended the global route with
+setup at ss of -1.891 ns and port registers spread from -1.284 to
++0.656 ns about the mean.
 
 The paragraphs below give the earlier runs. The newest base layout at
 sign-off before R29 is R27's, which fails on one routing short. The last verdict without a
