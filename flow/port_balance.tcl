@@ -83,6 +83,28 @@ proc port_iterm {name} {
     return [sta::sta_to_db_pin [get_pins $name]]
 }
 
+# A new delay cell of the given master fed from a clock net, placed at a
+# point clear of the macros: returns its name and its output net, which the
+# caller connects.
+proc port_delay_cell {master_name input x y} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    lassign [clear_of_macros $x $y [expr {5 * $dbu}]] x y
+    set index [incr ::clock_port_delays]
+    while {[$block findInst clock_port_delay_$index] ne "NULL" || [$block findNet clknet_port_delay_$index] ne "NULL"} {
+        set index [incr ::clock_port_delays]
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set inst   [odb::dbInst_create $block $master clock_port_delay_$index]
+    set output [odb::dbNet_create $block clknet_port_delay_$index]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return [list clock_port_delay_$index $output]
+}
+
 # -----------------------------------------------------------------------------
 # Port registers
 # -----------------------------------------------------------------------------
@@ -191,25 +213,13 @@ foreach clock [all_clocks] {
             set last  [$block findInst $cell]
             set input [[$last findITerm A] getNet]
             lassign [inst_centre $last] x y
-            lassign [clear_of_macros $x $y [expr {5 * $dbu}]] x y
-            set index [incr ::clock_port_delays]
-            while {[$block findInst clock_port_delay_$index] ne "NULL" || [$block findNet clknet_port_delay_$index] ne "NULL"} {
-                set index [incr ::clock_port_delays]
-            }
-            set master [[ord::get_db] findMaster [lindex $port_ladder $next]]
-            set inst   [odb::dbInst_create $block $master clock_port_delay_$index]
-            set output [odb::dbNet_create $block clknet_port_delay_$index]
-            $output setSigType CLOCK
-            [$inst findITerm A] connect $input
-            [$inst findITerm X] connect $output
+            lassign [port_delay_cell [lindex $port_ladder $next] $input $x $y] name output
             [$last findITerm A] disconnect
             [$last findITerm A] connect $output
-            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $inst setPlacementStatus PLACED
             dict set cells $cell [list $names $step 2]
-            dict set cells clock_port_delay_$index [list $names $next 0]
+            dict set cells $name [list $names $next 0]
             dict set touched [$input getName] 1
-            dict set touched clknet_port_delay_$index 1
+            dict set touched [$output getName] 1
             incr changed
         }
 
@@ -286,29 +296,16 @@ foreach clock [all_clocks] {
                 lappend xs $x
                 lappend ys $y
             }
-            lassign [clear_of_macros [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [expr {5 * $dbu}]] x y
-
-            set index [incr ::clock_port_delays]
-            while {[$block findInst clock_port_delay_$index] ne "NULL" || [$block findNet clknet_port_delay_$index] ne "NULL"} {
-                set index [incr ::clock_port_delays]
-            }
-            set master [[ord::get_db] findMaster [lindex $port_ladder $step]]
-            set inst   [odb::dbInst_create $block $master clock_port_delay_$index]
-            set output [odb::dbNet_create $block clknet_port_delay_$index]
-            $output setSigType CLOCK
-            [$inst findITerm A] connect [$block findNet $net]
-            [$inst findITerm X] connect $output
+            lassign [port_delay_cell [lindex $port_ladder $step] [$block findNet $net] \
+                         [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] cell output
             foreach name $names {
                 set iterm [port_iterm $name]
                 $iterm disconnect
                 $iterm connect $output
             }
-            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $inst setPlacementStatus PLACED
-            dict set cells clock_port_delay_$index [list $names $step 0]
+            dict set cells $cell [list $names $step 0]
             dict set touched $net 1
-            dict set touched clknet_port_delay_$index 1
+            dict set touched [$output getName] 1
             incr changed
         }
 
