@@ -12,8 +12,8 @@ Run R30 is the first full pass with the clock-leaf split of
 revisions ran in one clone from an empty build folder: synthesis, floorplan,
 placement and the tree stage at commit ac04c02, the deep revision on eight
 threads (cores 0 to 7) and the base revision on six (cores 8 to 13).
-Detailed routing had not finished in either revision when this record was
-written, so it gives no sign-off verdict; section 5 says what stands open.
+Neither revision's ECO had finished when this record was written, so it
+gives no sign-off verdict; section 5 says what stands open.
 
 Two flow changes went into the run after its tree stage, from commit
 f7bf785:
@@ -90,15 +90,43 @@ Both revisions went on to detailed routing; the deep revision's setup miss
 is left to the ECO's timing repair, and its port-register skew, which the
 ECO does not touch, is expected to fail at sign-off.
 
-3. Detailed route
-=================
+3. Detailed route and ECO
+=========================
 
-The deep revision's detailed route stood at 291 violations after 16 rounds
-(63,827 / 39,049 / 37,404 / 16,579 / 8,587 / 5,232 / 4,123 / 3,528 / 2,758
-/ 2,068 / 1,195 / 667 / 517 / 418 / 324 / 291), 3 h 17 min on eight
-threads, when this record was written (R29: 24 after 21 rounds in 2 h 23
-min on seven). The base revision's detailed route began at 07:46 UTC and
-stood at 33,104 violations after its second round.
+The deep revision's detailed route ended at 117 violations after 21 rounds
+(63,827 / 39,049 / 37,404 / 16,579 / 8,587 / ... / 324 / 291 / 226 / 387 /
+234 / 150 / 117), 3 h 36 min on eight threads (R29: 24 after 21 rounds in
+2 h 23 min on seven). The base revision's detailed route ended at 1
+violation after 21 rounds (56,873 / 33,104 / 31,410 / 11,286 / 4,543 / ...
+/ 58 / 38 / 10 / 1), 1 h 30 min on six threads (R29: 4 in 1 h 41 min).
+
+.. list-table:: First ECO round, with the repeater step
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Deep
+   * - Nets over 0.66 ns with routes of 300 um or more: repeaters
+     - 21 (1 on a clock net)
+     - 34 (2 on clock nets)
+   * - Shorter nets over 0.66 ns: drivers upsized
+     - 56
+     - 83
+   * - Nets over the antenna rule on the detailed route
+     - 95
+     - 112
+   * - Cells touched, nets routed again
+     - 475, 412
+     - 451, 597
+   * - Router violations of the ECO route at the time of writing
+     - in its first rounds
+     - 1,268 after nine rounds (8,788 / 3,549 / ... / 1,400 / 1,268)
+
+The longest detour that the step met is on the deep revision:
+zoom_view/transform/_07029_, routed 4,876 um, with 4,619 um from its driver
+to its farthest load. The deep revision's ECO route falls slowly from
+8,788 violations, as R25's and R29's deep ECO routes did; R29's base ECO
+route from 127 nets ended clean.
 
 4. Probe P32: repeaters on the routed nets that detour round the macros
 =======================================================================

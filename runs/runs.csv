@@ -131,5 +131,6 @@ R29,base,6_final at sign-off (setup +0.805 ns; clock-pin slew 470.07 ps at tt; 6
 P31,base,R29 3_place: leaf split before the upper rebuild (clock pins over 150 ps at tt on a global route 48 to 2),,,,,,
 R30,base,5_1_grt end of stage (leaf split; port balance with a second delay cell),1.042,0,0.150,0,,
 R30,deep,5_1_grt end of stage (leaf split; antenna diodes took setup at ss from +0.314 ns),-1.891,-19.572,0.117,0,,
-R30,deep,5_2_route rounds 0 to 15 (3 h 17 min; 8 threads; not finished at writing),,,,,291 router,
+R30,deep,5_2_route rounds 0 to 20 (3 h 36 min; 8 threads),,,,,117 router,
+R30,base,5_2_route rounds 0 to 20 (1 h 30 min; 6 threads),,,,,1 router,
 P32,base,R29 5_5_eco with the ECO repeater step: 9 repeaters; 5 pins over 0.75 ns at ss with sign-off's extraction settings (R29 sign-off: 61),0.74,0,,,0 router,

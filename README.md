@@ -27,8 +27,8 @@ at tt (470.07 ps on 47 pins, leaves up to 1,036 um long) and on slew at
 R29's figures, and the rows that R29 no longer needed (R27's short, setup
 miss and port-register skew), whose presence failed routing, LVS and slack,
 are removed. The flow's leaf split (probe P31, in the flow after
-e13d383) took the same placement to 2 clock pins over on a global route,
-but has not yet built a routed layout. R29's deep revision was stopped in
+e13d383) took the same placement to 2 clock pins over on a global route;
+run R30 below is its first routed layout, which has not reached sign-off. R29's deep revision was stopped in
 its ECO route (187 violations at the last count), so its rows in
 `signoff/pending` still give R27's figures.
 
@@ -39,9 +39,10 @@ net over the slew limit whose route runs round the SRAM rows, and a
 stronger driver on shorter ones. Probe P32 ran that step in one ECO round on
 R29's base layout: the ECO route ended clean, and with sign-off's extraction
 settings only one net (5 pins at 0.85 ns, whose driver the step now also
-upsizes) stayed over 0.75 ns, against 61 pins at R29's sign-off. R30 had
-not finished detailed routing in either revision when this was written and
-has no sign-off verdict; its deep revision ended the global route with
+upsizes) stayed over 0.75 ns, against 61 pins at R29's sign-off. R30's
+detailed routes ended at 1 violation (base) and 117 (deep), its ECO
+routes had not finished when this was written, and it has no sign-off
+verdict; its deep revision ended the global route with
 setup at ss of -1.891 ns and port registers spread from -1.284 to
 +0.656 ns about the mean.
 
