@@ -86,9 +86,11 @@ whose diodes took it to -2.342 ns; the repair that follows them recovered
 it to -1.891 ns. Its port registers and leaf groups spread wider than in
 R29 (-0.298 to +0.820 ns, 1.858 ns); the leaf split gave the deep tree
 other depths, and the balance on the global routes did not close the gap.
-Both revisions went on to detailed routing; the deep revision's setup miss
-is left to the ECO's timing repair, and its port-register skew, which the
-ECO does not touch, is expected to fail at sign-off.
+The deep revision went on to detailed routing with only its port-register
+figures read; its end-of-stage setup was read after detailed routing had
+begun. Its setup miss is left to the ECO's timing repair, and its
+port-register skew, which the ECO does not touch, is expected to fail at
+sign-off.
 
 3. Detailed route and ECO
 =========================
