@@ -121,14 +121,16 @@ violation after 21 rounds (56,873 / 33,104 / 31,410 / 11,286 / 4,543 / ...
      - 475, 412
      - 451, 597
    * - Router violations of the ECO route at the time of writing
-     - in its first rounds
-     - 1,268 after nine rounds (8,788 / 3,549 / ... / 1,400 / 1,268)
+     - 854 after seven rounds (5,245 / 2,037 / 1,762 / 1,395 / 1,128 / 950
+       / 854)
+     - 595 after twelve rounds (8,788 / 3,549 / ... / 1,268 / 1,128 / 773
+       / 595)
 
 The longest detour that the step met is on the deep revision:
 zoom_view/transform/_07029_, routed 4,876 um, with 4,619 um from its driver
-to its farthest load. The deep revision's ECO route falls slowly from
-8,788 violations, as R25's and R29's deep ECO routes did; R29's base ECO
-route from 127 nets ended clean.
+to its farthest load. Both ECO routes fall slowly from thousands of
+violations, as R25's and R29's deep ECO routes did; R29's base ECO route,
+which routed 127 nets again, ended clean.
 
 4. Probe P32: repeaters on the routed nets that detour round the macros
 =======================================================================
