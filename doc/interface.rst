@@ -407,7 +407,8 @@ of each reset alone is given in the following table.
        cycles after it rises, waits with pready low until the register
        domain's reset synchronizer has released it at the second pclk edge.
        It then completes at the fourth pclk edge after presetn rises, and a
-       write takes effect. After
+       write takes effect, unless it is a setting write that meets a settings
+       fetch, which is held as in section 3.3. After
        rst_core_n, the record and readout ports accept nothing until
        STATUS[0] is high
 
