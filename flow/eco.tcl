@@ -59,11 +59,15 @@ foreach net [$block getNets] {
 remove_fillers
 
 # Nets over the slew limit whose routes run far round the macros get a
-# repeater halfway along the route, and shorter ones a stronger driver
-# (eco_repeaters.tcl), before the repair, which rebuffers a net on a straight
-# Steiner estimate of its wire.
+# repeater halfway along the route (eco_repeaters.tcl), before the repair,
+# which rebuffers a net on a straight Steiner estimate of its wire.
 source $::env(FLOW_DIR)/eco_repeaters.tcl
 eco_repeaters::insert
+
+# A dummy load of the tree builder left far from its leaf buffer by the leaf
+# split lengthens the leaf's route and slows its registers' clock edges
+# (eco_repeaters.tcl); the split's reach is 150 um.
+eco_repeaters::far_dummy_loads 150
 
 # Antennas that detailed routing left over the rule get their diodes first,
 # on the detailed routes, so that timing repair sees them. The diodes are
@@ -90,6 +94,10 @@ if {$antenna_nets > 0} {
 set eco_margin [dict get {5_4_eco 0 5_5_eco 12} $eco_stage]
 utl::info FLW 984 "ECO $eco_stage: slew and capacitance margin $eco_margin%."
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+# A shorter routed net that the repair left over the round's target has its
+# driver upsized (eco_repeaters.tcl); clock nets, which the repair does not
+# touch, among them.
+eco_repeaters::upsize [expr {$eco_repeaters::limit * (1.0 - $eco_margin / 100.0)}]
 # Setup is repaired to a margin of 0.05 ns: on R27's base layout the ECO's
 # closing report read +0.01 ns at worst on its own extraction, and sign-off
 # read -0.039 ns inside the zoom transform (stage_delay[2] to

@@ -20,9 +20,10 @@
 # clock buffer; its latency change is timed by the repair that follows.
 #
 # Selection: a slew at a load or at the driver above the limit less
-# repeater_margin (sign-off's extraction read these nets 20 to 25% above the
-# flow's: 1.31 against 1.05 ns on net889), and a routed length of at least
-# repeater_min_length.
+# margin (sign-off's extraction read these nets 20 to 25% above the flow's:
+# 1.31 against 1.05 ns on net889), and a routed length of at least
+# min_length. A shorter routed net that the repair leaves over the round's
+# target has its driver upsized after the repair (eco_repeaters::upsize).
 
 namespace eval eco_repeaters {
     variable limit      0.75
@@ -361,7 +362,48 @@ proc eco_repeaters::upsize_driver {net worst length} {
     return 1
 }
 
-# Nets over the limit less the margin, with routes of at least min_length
+# The worst slew at a net's cell pins, macros aside, in ns
+proc eco_repeaters::worst_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# A net's routed length in DBU
+proc eco_repeaters::route_length {net} {
+    set length 0
+    foreach segment [segments $net] {
+        lassign $segment x1 y1 x2 y2
+        set length [expr {$length + abs($x1 - $x2) + abs($y1 - $y2)}]
+    }
+    return $length
+}
+
+# Routed signal and clock nets
+proc eco_repeaters::routed_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Repeaters on the nets over the limit less the margin whose routes are at
+# least min_length long. Runs ahead of the repair, on the extracted routes.
 proc eco_repeaters::insert {} {
     variable limit
     variable margin
@@ -370,37 +412,10 @@ proc eco_repeaters::insert {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set threshold [expr {$limit * (1.0 - $margin)}]
     set candidates {}
-    set upsized 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set worst 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                continue
-            }
-            set pin [get_pins -quiet [$iterm getName]]
-            if {$pin eq ""} {
-                continue
-            }
-            set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-        if {$worst <= $threshold} {
-            continue
-        }
-        set length 0
-        foreach segment [segments $net] {
-            lassign $segment x1 y1 x2 y2
-            set length [expr {$length + abs($x1 - $x2) + abs($y1 - $y2)}]
-        }
-        if {$length >= $min_length * $dbu} {
+    foreach net [routed_nets $block] {
+        set worst [worst_slew $net]
+        if {$worst > $threshold && [route_length $net] >= $min_length * $dbu} {
             lappend candidates [list $net $worst]
-        } else {
-            incr upsized [upsize_driver $net $worst [expr {$length / double($dbu)}]]
         }
     }
     set inserted 0
@@ -409,6 +424,82 @@ proc eco_repeaters::insert {} {
         utl::info FLW 1009 [format "ECO repeaters: %s at %.3f ns." [$net getName] $worst]
         incr inserted [repair_net $block $net]
     }
-    utl::info FLW 1010 "ECO repeaters: [llength $candidates] nets over [format %.3f $threshold] ns with routes of at least [format %.0f $min_length] um, $inserted repeaters; $upsized drivers of shorter nets upsized."
+    utl::info FLW 1010 "ECO repeaters: [llength $candidates] nets over [format %.3f $threshold] ns with routes of at least [format %.0f $min_length] um, $inserted repeaters."
     return $inserted
+}
+
+# Drivers of the shorter routed nets that are still over the threshold (ns)
+# after the repair. Runs after repair_design, so that a driver is upsized
+# only where the repair left its net over the round's target: run R30's
+# first round upsized 56 drivers ahead of the repair, which itself resizes
+# the drivers of the nets that it sees over the target, and routed 412 nets
+# again against 127 in R29's first round; its route stood at 854 violations
+# after seven rounds. The nets that the repair made or changed have no
+# routes yet and are left to it.
+proc eco_repeaters::upsize {threshold} {
+    variable min_length
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set upsized 0
+    set over 0
+    foreach net [routed_nets $block] {
+        set worst [worst_slew $net]
+        if {$worst <= $threshold} {
+            continue
+        }
+        set length [route_length $net]
+        if {$length >= $min_length * $dbu} {
+            continue
+        }
+        incr over
+        incr upsized [upsize_driver $net $worst [expr {$length / double($dbu)}]]
+    }
+    utl::info FLW 1015 "ECO repeaters: $over shorter routed nets over [format %.3f $threshold] ns after the repair, $upsized drivers upsized."
+    return $upsized
+}
+
+# Dummy loads of the tree builder (a cell on a clock net whose output is
+# open) that lie more than reach_um from their net's driver are taken out.
+# The leaf split of the tree stage (post_cts.tcl) moves registers, not
+# dummy loads, so a split leaf can keep its dummy load where its far sinks
+# were: on R31's base global routes clkload7 (clkinv_8) hangs 525 um from
+# clkbuf_leaf_41_clk_core_regs, whose two registers beside the buffer read
+# 0.181 ns of clock slew at tt against sign-off's 0.150 ns, the only clock
+# pins over 0.140 ns there (R29's sign-off read 2,154 um of route on that
+# net). The net, now smaller, is routed again with the others.
+proc eco_repeaters::far_dummy_loads {reach_um} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set removed 0
+    foreach inst [$block getInsts] {
+        set output ""
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$output eq "" || $input eq "" || [$output getNet] ne "NULL"} {
+            continue
+        }
+        set net [$input getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set box [$inst getBBox]
+        set other [$driver getBBox]
+        set distance [expr {double(abs([$box xMin] - [$other xMin]) + abs([$box yMin] - [$other yMin])) / $dbu}]
+        if {$distance <= $reach_um} {
+            continue
+        }
+        utl::info FLW 1016 [format "ECO: dummy load %s (%s) on %s, %.0f um from %s, taken out." [$inst getName] \
+            [[$inst getMaster] getName] [$net getName] $distance [$driver getName]]
+        $input disconnect
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    return $removed
 }
