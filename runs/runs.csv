@@ -134,3 +134,8 @@ R30,deep,5_1_grt end of stage (leaf split; antenna diodes took setup at ss from 
 R30,deep,5_2_route rounds 0 to 20 (3 h 36 min; 8 threads),,,,,117 router,
 R30,base,5_2_route rounds 0 to 20 (1 h 30 min; 6 threads),,,,,1 router,
 P32,base,R29 5_5_eco with the ECO repeater step: 9 repeaters; 5 pins over 0.75 ns at ss with sign-off's extraction settings (R29 sign-off: 61),0.74,0,,,0 router,
+R31,base,5_1_grt end of stage (same figures as R30),1.042,0,0.150,0,,
+R31,deep,5_1_grt end of stage (first with the present port balance; ports -0.294 to +0.656 ns),0.021,0,0.095,0,,
+R31,base,5_2_route rounds 0 to 20 (1 h 34 min; 7 threads),,,,,1 router,
+R31,base,5_4_eco first ECO route (upsizing after the repair; 212 nets routed again; setup read on the detailed route before the round),0.92,0,,,33 router,
+R31,deep,5_2_route rounds 0 to 20 (3 h 2 min; 8 threads),,,,,92 router,

@@ -28,23 +28,34 @@ R29's figures, and the rows that R29 no longer needed (R27's short, setup
 miss and port-register skew), whose presence failed routing, LVS and slack,
 are removed. The flow's leaf split (probe P31, in the flow after
 e13d383) took the same placement to 2 clock pins over on a global route;
-run R30 below is its first routed layout, which has not reached sign-off. R29's deep revision was stopped in
+runs R30 and R31 below route it, and neither has reached sign-off. R29's deep revision was stopped in
 its ECO route (187 violations at the last count), so its rows in
 `signoff/pending` still give R27's figures.
 
-Run R30 (`runs/full_pass_twelfth.rst`) builds both revisions with the leaf
-split, a second port-balance delay cell, and a new ECO step
+Run R30 (`runs/full_pass_twelfth.rst`) built both revisions with the leaf
+split, a second port-balance delay cell, and an ECO step
 (`flow/eco_repeaters.tcl`) that puts a repeater halfway along each routed
-net over the slew limit whose route runs round the SRAM rows, and a
-stronger driver on shorter ones. Probe P32 ran that step in one ECO round on
-R29's base layout: the ECO route ended clean, and with sign-off's extraction
-settings only one net (5 pins at 0.85 ns, whose driver the step now also
-upsizes) stayed over 0.75 ns, against 61 pins at R29's sign-off. R30's
-detailed routes ended at 1 violation (base) and 117 (deep), its ECO
-routes had not finished when this was written, and it has no sign-off
-verdict; its deep revision ended the global route with
-setup at ss of -1.891 ns and port registers spread from -1.284 to
-+0.656 ns about the mean.
+net over the slew limit whose route runs round the SRAM rows. Probe P32 ran
+that step in one ECO round on R29's base layout: the ECO route ended clean,
+and with sign-off's extraction settings one net (5 pins at 0.85 ns) stayed
+over 0.75 ns, against 61 pins at R29's sign-off. R30's ECO routes converged
+slowly (854 and 595 violations when last read) and it has no verdict.
+
+Run R31 (`runs/full_pass_thirteenth.rst`) builds both revisions again, with
+the ECO's driver upsizing moved after the repair and the tree builder's
+dummy loads that the leaf split leaves far from their leaf taken out.
+Its deep global route is the first with the present port balance: setup at
+ss +0.021 ns and no overflow (R30: -1.891 ns); its port registers stay
+spread from -0.294 to +0.656 ns, because the main view's gated tree arrives
+late as a whole, and are expected to miss the 0.5 ns bar. The base
+revision's first ECO round routed 212 nets again, against R30's 412, and
+its first ECO route ended at 33 violations, but each of its antenna rounds
+is a detailed route that begins again at about 1,000 violations, and the
+run was still in the first ECO round's antenna rounds when it was last
+read. The detailed routes leave about 90 nets over the antenna rule after
+the global route's repair, most on met3 at almost twice the rule.
+R31 has no sign-off verdict, so `signoff/pending` keeps R29's base and
+R27's deep figures.
 
 The paragraphs below give the earlier runs. The newest base layout at
 sign-off before R29 is R27's, which fails on one routing short. The last verdict without a
