@@ -3,9 +3,9 @@
    full_pass_thirteenth.rst : run R31, ECO upsizing after the repair
    -----------------------------------------------------------------------------
 
-===========================================================
+============================================================
 Run R31: both revisions again, ECO upsizing after the repair
-===========================================================
+============================================================
 
 Run R31 builds both revisions from an empty build folder in one clone:
 synthesis, floorplan, placement, the tree stage, the global route and the
