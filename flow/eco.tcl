@@ -73,11 +73,22 @@ eco_repeaters::far_dummy_loads 150
 # on the detailed routes, so that timing repair sees them. The diodes are
 # new cells, so their nets are routed again below with the rest. Tie cells
 # keep their padding while the diodes are legalized (pre_legalize.tcl).
+#
+# An SRAM input pin over the rule first gets a buffer of its own beside the
+# macro (eco_antennas.tcl), since diodes cannot bring its ratio under the
+# rule. The diodes get a ratio margin of 30%, as on the global routes
+# (post_grt.tcl): each net that they join is routed again from its guides,
+# and on R31's base layout 15 of the 92 nets repaired without a margin were
+# over the rule again after the ECO route, each costing an antenna round of
+# its own, a detailed route that began again at about 1,000 violations.
 source $::env(FLOW_DIR)/pre_legalize.tcl
-set antenna_nets [check_antennas -report_file $reports/${eco_stage}_antennas_before.log]
+set antenna_report $reports/${eco_stage}_antennas_before.log
+set antenna_nets [check_antennas -report_file $antenna_report]
 utl::info FLW 970 "ECO: $antenna_nets nets over the antenna rule on the routed layout."
 if {$antenna_nets > 0} {
-    repair_antennas
+    source $::env(FLOW_DIR)/eco_antennas.tcl
+    eco_antennas::macro_pin_buffers $antenna_report
+    repair_antennas -ratio_margin 30
 }
 
 

@@ -74,8 +74,9 @@ detailed_route {*}$route_arguments
 # padding check after fill, so the padding is set ahead of them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Each antenna round repairs the nets over the rule and routes again, until
-# none is over it or three rounds have run.
+# Each antenna round repairs the nets over the rule, with the ratio margin of
+# eco.tcl's diodes, and routes again, until none is over it or three rounds
+# have run.
 proc antenna_rounds {label} {
     global reports eco_stage no_access_pins released route_arguments
     set antenna_rounds 3
@@ -85,7 +86,7 @@ proc antenna_rounds {label} {
         if {$violations == 0 || $round > $antenna_rounds} {
             break
         }
-        if {![repair_antennas]} {
+        if {![repair_antennas -ratio_margin 30]} {
             utl::warn FLW 968 "Antenna repair added no diode, $violations nets stay over the rule."
             break
         }

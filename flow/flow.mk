@@ -174,7 +174,7 @@ $(RESULTS)/final.inputs: $(FLOW_DIR)/final.mk $(FLOW_DIR)/pre_final.tcl FORCE
 # ECO on the routed layout
 # -----------------------------------------------------------------------------
 
-ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_repeaters.tcl eco_route.tcl eco_views.tcl extract.tcl pre_route.tcl pre_legalize.tcl notch.tcl) \
+ECO_HOOKS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_antennas.tcl eco_repeaters.tcl eco_route.tcl eco_views.tcl extract.tcl pre_route.tcl pre_legalize.tcl notch.tcl) \
             $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
 
 $(RESULTS)/eco.inputs: $(ECO_HOOKS) FORCE
