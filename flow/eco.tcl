@@ -69,6 +69,30 @@ eco_repeaters::insert
 # (eco_repeaters.tcl); the split's reach is 150 um.
 eco_repeaters::far_dummy_loads 150
 
+# The nets that the repeaters and the dummy-load removal changed keep their
+# old wires until the reroute below, and a wire that still runs to loads now
+# on a repeater's net reads as a long antenna at the loads that stayed: on
+# R31's base layout zoom_view/mixed_i[0] and [1] read 5,395 at a scan input
+# beside their driver and got diodes for it. Those wires go now; the nets
+# are routed again with the others.
+set stale 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set changed [expr {![dict exists $size_of [$net getName]] || [dict get $size_of [$net getName]] != [llength [$net getITerms]]}]
+    foreach iterm [$net getITerms] {
+        if {![dict exists $master_of [[$iterm getInst] getName]]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr stale
+    }
+}
+utl::info FLW 1023 "ECO: wires of $stale nets that the repeaters and the dummy-load removal changed taken off ahead of the antenna check."
+
 # Antennas that detailed routing left over the rule get their diodes first,
 # on the detailed routes, so that timing repair sees them. The diodes are
 # new cells, so their nets are routed again below with the rest. Tie cells

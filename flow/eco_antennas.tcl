@@ -2,13 +2,14 @@
 # eco_antennas.tcl : buffers beside SRAM input pins over the antenna rule
 # -----------------------------------------------------------------------------
 #
-# Sourced by eco.tcl on the routed layout, before its diode repair. Each SRAM
-# input pin carries a gate area of 0.06 um2 in the flow's view of the macro
-# (flow.mk), a tenth of a standard cell's input, so a long met3 or met4 run
-# into it has a side-area ratio far above the rule. The rule for a metal with
+# Sourced by post_grt.tcl on the global routes and by eco.tcl on the routed
+# layout, each time before the diode repair. Each SRAM input pin carries a
+# gate area of 0.06 um2 in the flow's view of the macro (flow.mk), so a long
+# met3 or met4 run into it has a side-area ratio far above the rule. The
+# rule for a metal with
 # a diode rises only to 11,600 at 22.5 um2 of diffusion, and on R31's base
 # layout 30 of the 110 pins over the rule after detailed routing were SRAM
-# inputs at ratios of 1,850 to 12,966, nine of them above 11,600. No number
+# inputs at ratios of 1,850 to 12,966, seven of them above 11,600. No number
 # of diodes can mend those: the global-route repair had already stacked up
 # to eleven diodes beside such pins, and the ECO's antenna rounds added more
 # to main_view/hist_memory3/net2093 (addr0[0], 11,745 against 9,407 after
@@ -81,11 +82,12 @@ proc eco_antennas::location {iterm} {
     return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# A buffer for every macro input pin over the rule in the report. The old
-# net loses its detailed wires, so that the diode repair that follows takes
-# it for a net without a route and leaves it to the new route and the
-# antenna rounds. Returns the number of buffers.
-proc eco_antennas::macro_pin_buffers {report} {
+# A buffer for every macro input pin over the rule in the report, named
+# prefix_N with its output net prefix_net_N. On a detailed route the old net
+# loses its wires, so that the diode repair that follows takes it for a net
+# without a route and leaves it to the new route and the antenna rounds.
+# Returns the number of buffers.
+proc eco_antennas::macro_pin_buffers {report {prefix eco_antenna_buffer}} {
     variable cell
     variable serial
     set block [ord::get_db_block]
@@ -118,8 +120,11 @@ proc eco_antennas::macro_pin_buffers {report} {
         }
         set location [location $iterm]
         incr serial
+        while {[$block findInst ${prefix}_$serial] ne "NULL" || [$block findNet ${prefix}_net_$serial] ne "NULL"} {
+            incr serial
+        }
         insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
-            -buffer_name eco_antenna_buffer_$serial -net_name eco_antenna_net_$serial -location $location
+            -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial -location $location
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

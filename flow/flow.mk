@@ -145,7 +145,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb $(RESULTS)/legalize.inp
 
 CTS_HOOKS      = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_upper.tcl $(FLOW_DIR)/pre_legalize.tcl $(PROJECT_ROOT)/constraints/flow.sdc $(PROJECT_ROOT)/constraints/func.sdc
 ROUTE_HOOKS    = $(FLOW_DIR)/route.mk $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/post_grt.tcl $(FLOW_DIR)/clock_procs.tcl $(FLOW_DIR)/clock_balance.tcl \
-                 $(FLOW_DIR)/port_balance.tcl
+                 $(FLOW_DIR)/port_balance.tcl $(FLOW_DIR)/eco_antennas.tcl
 DROUTE_HOOKS   = $(FLOW_DIR)/droute.mk
 FINAL_OUTPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 

@@ -13,10 +13,10 @@
 # An early one gets a delay cell, shared with the early port registers of
 # its leaf. A late one's group steps its balance cell down where port
 # registers make up half the group or more, and otherwise the register
-# moves to the nearest leaf behind the same gate that lies within the
-# window. Each change needs the setup slack that it takes, because the port
-# paths are among the block's tightest (rec_tlast to rec_tready), and hold
-# is left to the repair that follows. Needs clock_procs.tcl and the global
+# moves to the nearest earlier leaf behind the same gate that lies within
+# port_late_target of the mean. Each change needs the setup slack that it
+# takes, because the port paths are among the block's tightest (rec_tlast to
+# rec_tready), and hold is left to the repair that follows. Needs clock_procs.tcl and the global
 # routes.
 
 # The arrival measure comes with the SDC helper that func.sdc sources. The
@@ -31,6 +31,12 @@ if {![namespace exists ::clock_arrival]} {
 
 set port_window 0.30
 set port_passes 4
+# A late register may move to a leaf up to port_late_target from the mean,
+# 0.05 ns inside sign-off's 0.5 ns: on R31's deep global route the late port
+# registers (scan-chain ends in the main view's gated tree, +0.38 to +0.66
+# ns) had no leaf within the window of 0.30 ns, since every leaf near them
+# stood 0.40 to 0.55 ns after the mean, and 8 were left in place.
+set port_late_target 0.45
 set port_reach  100
 set port_corner slow
 
@@ -361,7 +367,8 @@ foreach clock [all_clocks] {
                         continue
                     }
                     set offset [mean_offset $offsets $pins]
-                    if {abs($offset) <= $port_window && [dict get $offsets $name] - $offset <= $room} {
+                    if {abs($offset) <= $port_late_target && $offset < [dict get $offsets $name]
+                        && [dict get $offsets $name] - $offset <= $room} {
                         lassign [list $net $length] nearest distance
                     }
                 }

@@ -93,6 +93,24 @@ proc legalize_diodes {} {
     }
 }
 
+# An SRAM input over the rule first gets a buffer of its own beside the
+# macro (eco_antennas.tcl): no number of diodes brings such a pin under the
+# rule, and on R31's base layout the global-route repair had stacked up to
+# eleven diodes beside such pins, which still broke the rule after detailed
+# routing (30 of 110 pins over it). The buffers go in inside an incremental
+# route, which leaves nets made before it opens without a guide.
+set grt_antenna_report $::env(REPORTS_DIR)/grt_antennas_before.log
+if {[check_antennas -report_file $grt_antenna_report] > 0} {
+    source $::env(FLOW_DIR)/eco_antennas.tcl
+    global_route -start_incremental
+    eco_antennas::macro_pin_buffers $grt_antenna_report grt_antenna_buffer
+    source $::env(FLOW_DIR)/pre_legalize.tcl
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_repair "after the SRAM input buffers, [expr {[clock seconds] - $start}] s" $repair_report
+}
+
 # Diodes go in while the nets are global routes, so that detailed routing
 # wires them with everything else. The margin of 30% leaves room for the
 # detours that detailed routing adds in the congested spine.
