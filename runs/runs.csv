@@ -139,3 +139,9 @@ R31,deep,5_1_grt end of stage (first with the present port balance; ports -0.294
 R31,base,5_2_route rounds 0 to 20 (1 h 34 min; 7 threads),,,,,1 router,
 R31,base,5_4_eco first ECO route (upsizing after the repair; 212 nets routed again; setup read on the detailed route before the round),0.92,0,,,33 router,
 R31,deep,5_2_route rounds 0 to 20 (3 h 2 min; 8 threads),,,,,92 router,
+R32,base,5_4_eco first ECO route on R31's detailed route (29 SRAM-input buffers; 295 diodes; 375 nets routed again),,,,,184 router,
+R32,base,5_4_eco end of the second antenna round (no net over the antenna rule),,,,,208 router,
+R32,deep,5_4_eco first ECO route on R31's detailed route (16 SRAM-input buffers; 425 diodes; 465 nets routed again),,,,,68 router,
+R32,deep,5_4_eco end of the second antenna round (no net over the antenna rule),,,,,232 router,
+R33,base,5_1_grt end of stage (60 SRAM-input buffers; 2903 diodes; no net over the antenna rule),1.056,0,0.150,0,,
+R33,deep,5_1_grt end of stage (48 SRAM-input buffers; 3392 diodes; ports -0.294 to +0.656 ns),0.042,0,0.148,0,,

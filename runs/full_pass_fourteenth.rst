@@ -1,0 +1,209 @@
+..
+   -----------------------------------------------------------------------------
+   full_pass_fourteenth.rst : runs R32 and R33, antenna buffers at SRAM inputs
+   -----------------------------------------------------------------------------
+
+=====================================================================
+Runs R32 and R33: buffers at SRAM inputs over the antenna rule
+=====================================================================
+
+Run R32 takes R31's detailed routes of both revisions (commit dd67339 up to
+the detailed route) through the ECO of commit b0dae6a. Run R33 builds both
+revisions again from the RTL up to the detailed route at commit 2238a8b.
+R32's base revision ran on seven threads (cores 8 to 14) and its deep
+revision on eight (cores 0 to 7); R33's base ran on seven (cores 0 to 6)
+and its deep on eight (cores 7 to 14), beside R32.
+
+1. Antenna faults after R31's detailed routes
+=============================================
+
+The nets over the antenna rule in the check at the start of R31's first ECO
+round (``5_4_eco_antennas_before.log``) were read pin by pin:
+
+.. list-table:: Pins over the antenna rule on R31's detailed routes
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Deep
+   * - Nets; pins
+     - 92; 110
+     - 85; 110
+   * - Pins by layer: met1, met2, met3, met4
+     - 8, 2, 80, 21
+     - 7, 2, 83, 18
+   * - SRAM input pins among them
+     - 30
+     - 16
+
+The SRAM input pins carry a gate area of 0.06 um2 in the flow's view of the
+macro. Their side-area ratios on met3 and met4 run from 1,850 to 12,966
+(base), and seven are above 11,600, the most that the rule allows a metal
+with any amount of diode diffusion. Diodes cannot mend them: the global
+route's repair had already stacked up to eleven diodes beside such pins
+(main_view/hist_memory3/net2093, addr0[0], 11 diodes at x = 1,390 um), and
+three of the five nets still over the rule after R31's second antenna round
+were SRAM inputs (11,745 against 9,407 on that net).
+
+Two other causes were seen on single nets of the base revision, read from
+the routed database and the global route's guides:
+
+- net1940 (wire1941 to main_view/level/exponent[0][11]): 551 um of met3
+  into the register's D input. The global route's antenna repair had put a
+  met4 jumper on it (one met4 guide box beside the register) and eleven
+  diodes; the detailed route ran the whole length on met3 and used no met4,
+  and the ratio came to 5,598 against 5,582. The global route inserted 202
+  jumpers on the base revision and 207 on the deep one.
+- zoom_view/mixed_i[0] and [1]: 5,395 and 5,388 at a scan input beside
+  their driver. The ECO's repeaters had moved the far loads of these nets to
+  new nets before the antenna check, and the old wire, still running to
+  them, counted against the loads that stayed. These two nets got diodes
+  for nothing.
+
+For the other nets over the rule on met3 the guides hold met3 alone (one to
+three boxes) and the detailed route follows them; why the global route's
+check passed them with its margin of 30% was not found.
+
+2. Run R32: ECO of commit b0dae6a on R31's detailed routes
+==========================================================
+
+Commit b0dae6a gives each SRAM input pin over the rule a buf_8 of its own
+beside the macro edge (``flow/eco_antennas.tcl``), whose input has 12 times
+the pin's gate area, and places the ECO's diodes with a ratio margin of 30%,
+in the first check and in each antenna round. The first round's check is
+otherwise R31's.
+
+.. list-table:: First ECO round
+   :header-rows: 1
+
+   * - Figure
+     - Base R31
+     - Base R32
+     - Deep R31
+     - Deep R32
+   * - Buffers at SRAM inputs; diodes
+     - 0; 396
+     - 29; 295
+     - 0; 297
+     - 16; 425
+   * - Cells touched, nets routed again (clock nets beside touched cells)
+     - 419, 212 (72)
+     - 347, 375 (124)
+     - 342, 297 (115)
+     - 486, 465 (176)
+   * - Router violations at the end of the first ECO route
+     - 33
+     - 184
+     - not reached
+     - 68
+   * - Nets over the antenna rule after each route
+     - 15, 5, (stopped)
+     - 8, 1, 0
+     -
+     - 4, 1, 0
+   * - Router violations at the end of the antenna rounds' routes
+     - 40, (stopped)
+     - 208, 208
+     -
+     - 139, 232
+
+The antenna rounds now end with no net over the rule after two rounds in
+both revisions, where R31's base revision still had 5 after two. The
+router's violations did not follow: the first ECO route of the base
+revision went 5,536 / 1,779 / 1,534 / ... / 203 / 184, the second 2,105 /
+958 / ... / 225 / 208, the third 726 / 357 / ... / 208 / 208. Its 208
+violations (126 shorts, 81 metal spacing, 1 cut spacing) lie in two boxes
+of 100 um in the zoom view's transform, x 1,100 to 1,300 um and y 1,000 to
+1,100 um. In the deep revision 159 of 232 lie at x 200 to 300 um, y 1,000
+to 1,100 um, and 59 at x 1,300 um. In the base revision's hot box, 13 of
+1,979 cells are new, moved or resized by the ECO (8 diodes, 4 buf_16
+repeaters, 1 nand2_2); the cause of the cluster was not established. Both
+revisions then entered the first rip-up round of ``flow/eco_route.tcl``
+(61 and 74 nets routed again from their guides), whose routes stood at 853
+(base, fifth round) and 678 (deep, eighth round) when this record was
+written.
+
+R32 has no sign-off verdict: after the rip-up rounds come the second ECO
+round, the final stage and sign-off.
+
+3. Run R33: global routes of commit 2238a8b
+===========================================
+
+Commit 2238a8b puts the buffers of ``flow/eco_antennas.tcl`` on the SRAM
+inputs over the rule at the global-route stage too, ahead of the diode
+repair and inside an incremental route (``flow/post_grt.tcl``). It also lets
+a late port register move to an earlier leaf up to 0.45 ns from the mean
+(was: 0.30 ns), and in the ECO takes the wires of nets that the repeaters
+changed off before the antenna check. The synthesized netlist, floorplan,
+placement and tree are R31's (the stages ran again and gave the same
+figures).
+
+.. list-table:: End of the global-route stage
+   :header-rows: 1
+
+   * - Figure
+     - Base R31
+     - Base R33
+     - Deep R31
+     - Deep R33
+   * - Nets over the rule at the first check
+     - not read
+     - 559
+     - not read
+     - 649
+   * - Buffers at SRAM inputs
+     - 0
+     - 60
+     - 0
+     - 48
+   * - Diodes, all rounds
+     - 4,759
+     - 2,903
+     - 5,368
+     - 3,392
+   * - Nets over the rule at the end
+     - 1
+     - 0
+     - 7
+     - 1
+   * - Setup at ss; hold at ff
+     - +1.042; +0.150 ns
+     - +1.056; +0.150 ns
+     - +0.021; +0.095 ns
+     - +0.042; +0.148 ns
+   * - Slew violations
+     - 5
+     - 5
+     - 43
+     - 78
+   * - Port registers from the mean, after the balance
+     - -0.211 to +0.158 ns
+     - -0.211 to +0.158 ns
+     - -0.294 to +0.656 ns
+     - -0.294 to +0.656 ns
+
+With the buffers the stage placed 39% (base) and 37% (deep) fewer diodes.
+The wider target of the port balance moved no register on the deep
+revision (0 moved, 8 left in place, as in R31); which of its conditions
+(the reach of 100 um, the same branch behind the gate, the target of
+0.45 ns, the setup slack) held each register back was not read. The deep
+port registers therefore end as in R31, and their skew is still expected
+to miss the 0.5 ns bar. The deep revision's slew violations at the end of
+the stage rose from 43 to 78.
+
+R33's detailed routes started at 01:05 UTC and were running when this record
+was written.
+
+4. Open at the time of writing
+==============================
+
+- Neither revision has a sign-off verdict from R32 or R33;
+  ``signoff/pending`` keeps R29's base and R27's deep figures.
+- R32's ECO routes stall at about 200 router violations in two clusters of
+  each revision, whose cause was not established (section 2).
+- The deep revision's port registers, -0.294 to +0.656 ns about the mean,
+  are not mended by the port balance (section 3).
+- The global route's jumpers are not followed by the detailed route on at
+  least one net (section 1); no count of such nets was made.
+- The ECO change to the antenna check (stale wires taken off first) has not
+  yet run.
