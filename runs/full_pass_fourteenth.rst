@@ -188,11 +188,27 @@ revision (0 moved, 8 left in place, as in R31); which of its conditions
 (the reach of 100 um, the same branch behind the gate, the target of
 0.45 ns, the setup slack) held each register back was not read. The deep
 port registers therefore end as in R31, and their skew is still expected
-to miss the 0.5 ns bar. The deep revision's slew violations at the end of
+to miss the 0.5 ns bar.
+
+The late registers were then read on R33's deep global route (OpenSTA at
+ss, the global routes' parasitics, offsets from the mean of clk_core as the
+port balance takes them). All eight are behind the main view's clock gate
+(main_gate/gate_cell), and each stands 0.04 to 0.17 ns after the mean of its
+own leaf: main_view/bank3/word_data[26] at +0.656 ns on a leaf whose mean
+is +0.485 ns. For four of them a leaf of the same branch within the reach
+of 100 um lies inside the new target: memory_write_address[2] and [5] of
+bank3 (+0.517 ns) have clknet_leaf_296_main_clock at +0.323 ns, 83 and 96
+um away, and word_data[3] and [4] of bank2 (+0.478 and +0.532 ns) have
+clknet_leaf_0_main_clock at +0.425 ns, 86 and 97 um away. The two
+word_data registers of bank3 have no leaf under +0.47 ns within 100 um. So
+for at least four registers a condition other than the reach or the target
+held them (the setup slack at capture, or the leaf-group lookup); which was
+not read. The deep revision's slew violations at the end of
 the stage rose from 43 to 78.
 
-R33's detailed routes started at 01:05 UTC and were running when this record
-was written.
+R33's detailed routes started at 01:05 UTC; their first rounds left 57,036
+(base; R31: 56,873) and 63,158 (deep; R31: 63,768) violations, and they were
+running when this record was written.
 
 4. Open at the time of writing
 ==============================
@@ -202,7 +218,8 @@ was written.
 - R32's ECO routes stall at about 200 router violations in two clusters of
   each revision, whose cause was not established (section 2).
 - The deep revision's port registers, -0.294 to +0.656 ns about the mean,
-  are not mended by the port balance (section 3).
+  are not mended by the port balance; each late one also stands up to
+  0.17 ns after its own leaf's mean (section 3).
 - The global route's jumpers are not followed by the detailed route on at
   least one net (section 1); no count of such nets was made.
 - The ECO change to the antenna check (stale wires taken off first) has not
