@@ -202,8 +202,9 @@ um away, and word_data[3] and [4] of bank2 (+0.478 and +0.532 ns) have
 clknet_leaf_0_main_clock at +0.425 ns, 86 and 97 um away. The two
 word_data registers of bank3 have no leaf under +0.47 ns within 100 um. So
 for at least four registers a condition other than the reach or the target
-held them (the setup slack at capture, or the leaf-group lookup); which was
-not read. The deep revision's slew violations at the end of
+held them. It is not the setup slack at capture, which is 3.0 ns or more
+at every data and scan input of those four (OpenSTA on the same session);
+where in the balance's late-register pass they are dropped was not read. The deep revision's slew violations at the end of
 the stage rose from 43 to 78.
 
 R33's detailed routes started at 01:05 UTC; their first rounds left 57,036
