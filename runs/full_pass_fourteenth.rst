@@ -204,7 +204,13 @@ word_data registers of bank3 have no leaf under +0.47 ns within 100 um. So
 for at least four registers a condition other than the reach or the target
 held them. It is not the setup slack at capture, which is 3.0 ns or more
 at every data and scan input of those four (OpenSTA on the same session);
-where in the balance's late-register pass they are dropped was not read. The deep revision's slew violations at the end of
+and a copy of the balance's late-register pass with tracing, run once on
+the stage's final database with its incremental routes and legalization
+left out, found a leaf for each of the four (clknet_leaf_296_main_clock for
+both memory_write_address registers, clknet_leaf_0_main_clock for
+word_data[3], clknet_leaf_368_main_clock for word_data[4]) and none for the
+other four. Why the stage's own passes, run before the antenna diodes and
+the repair that follows them, moved none was not found. The deep revision's slew violations at the end of
 the stage rose from 43 to 78.
 
 R33's detailed routes started at 01:05 UTC; their first rounds left 57,036
