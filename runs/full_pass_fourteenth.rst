@@ -118,13 +118,16 @@ of 100 um in the zoom view's transform, x 1,100 to 1,300 um and y 1,000 to
 to 1,100 um, and 59 at x 1,300 um. In the base revision's hot box, 13 of
 1,979 cells are new, moved or resized by the ECO (8 diodes, 4 buf_16
 repeaters, 1 nand2_2); the cause of the cluster was not established. Both
-revisions then entered the first rip-up round of ``flow/eco_route.tcl``
-(61 and 74 nets routed again from their guides), whose routes stood at 853
-(base, fifth round) and 678 (deep, eighth round) when this record was
-written.
-
-R32 has no sign-off verdict: after the rip-up rounds come the second ECO
-round, the final stage and sign-off.
+revisions then entered the rip-up rounds of ``flow/eco_route.tcl`` (61 and
+74 nets routed again from their guides in the first). The first rip-up
+route ended at 222 (base, 1,900 / 1,020 / ... / 248 / 222) and 232 (deep),
+and did not clear the clusters: the base revision's remaining faults are
+shorts and spacing faults on met1 and met2 between the zoom transform's own
+signal nets (zoom_view/transform/_05292_ and net3650, 10 markers at x 1,218
+um, y 1,050 um, and their neighbours). R32 was stopped at 02:15 UTC, in the
+base revision's antenna round after its first rip-up (1 net over the rule)
+and in the deep revision's second rip-up route (644 after five rounds), to
+give R33's detailed routes the cores. It has no sign-off verdict.
 
 3. Run R33: global routes of commit 2238a8b
 ===========================================
@@ -223,7 +226,9 @@ running when this record was written.
 - Neither revision has a sign-off verdict from R32 or R33;
   ``signoff/pending`` keeps R29's base and R27's deep figures.
 - R32's ECO routes stall at about 200 router violations in two clusters of
-  each revision, whose cause was not established (section 2).
+  each revision, which the first rip-up round does not clear; their cause
+  was not established (section 2). R31's first ECO route, with fewer
+  diodes and fewer nets routed again, ended at 33.
 - The deep revision's port registers, -0.294 to +0.656 ns about the mean,
   are not mended by the port balance; each late one also stands up to
   0.17 ns after its own leaf's mean (section 3).

@@ -62,8 +62,8 @@ each now gets a buffer of its own beside the macro (`flow/eco_antennas.tcl`).
 R32 ran the ECO of commit b0dae6a on R31's detailed routes: its antenna
 rounds left no net over the rule after two rounds in either revision, but
 its routes stalled at 208 (base) and 232 (deep) router violations in two
-clusters of each revision, and it was in its first rip-up round when last
-read. R33 builds both revisions at commit 2238a8b, with the buffers on the
+clusters of each revision, which its first rip-up round did not clear, and
+it was stopped there. R33 builds both revisions at commit 2238a8b, with the buffers on the
 global routes as well: that stage placed 39% and 37% fewer diodes, and the
 base revision's global route ends with no net over the rule. R33's port
 balance moved no deep port register, and its detailed routes were running
