@@ -213,7 +213,11 @@ left out, found a leaf for each of the four (clknet_leaf_296_main_clock for
 both memory_write_address registers, clknet_leaf_0_main_clock for
 word_data[3], clknet_leaf_368_main_clock for word_data[4]) and none for the
 other four. Why the stage's own passes, run before the antenna diodes and
-the repair that follows them, moved none was not found. The deep revision's slew violations at the end of
+the repair that follows them, moved none was not found. The stage times
+the port paths with the constraints that the tree stage wrote, whose port
+budgets were fixed when they were read, while the traced copy read
+``constraints/flow.sdc`` on the routed tree; the setup slack that the stage
+itself saw at these registers was not read. The deep revision's slew violations at the end of
 the stage rose from 43 to 78.
 
 R33's detailed routes started at 01:05 UTC; their first rounds left 57,036
