@@ -124,7 +124,7 @@ route ended at 222 (base, 1,900 / 1,020 / ... / 248 / 222) and 232 (deep),
 and did not clear the clusters: the base revision's remaining faults are
 shorts and spacing faults on met1 and met2 between the zoom transform's own
 signal nets (zoom_view/transform/_05292_ and net3650, 10 markers at x 1,218
-um, y 1,050 um, and their neighbours). R32 was stopped at 02:15 UTC, in the
+um, y 1,050 um, and their neighbours). R32 was stopped at 02:14 UTC, in the
 base revision's antenna round after its first rip-up (1 net over the rule)
 and in the deep revision's second rip-up route (644 after five rounds), to
 give R33's detailed routes the cores. It has no sign-off verdict.
