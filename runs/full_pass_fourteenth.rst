@@ -221,8 +221,21 @@ itself saw at these registers was not read. The deep revision's slew violations 
 the stage rose from 43 to 78.
 
 R33's detailed routes started at 01:05 UTC; their first rounds left 57,036
-(base; R31: 56,873) and 63,158 (deep; R31: 63,768) violations, and they were
-running when this record was written.
+(base; R31: 56,873) and 63,158 (deep; R31: 63,768) violations. The base
+route ended at 02:49 UTC with 10 violations after 21 rounds (57,036 /
+33,762 / 31,402 / 11,134 / 4,612 / ... / 12 / 10 / 10; R31: 1), beside
+R32's ECO until 02:14. The deep route was running when this record was
+written.
+
+The base revision's ECO (first round) then started on cores 0 to 6. Its
+check on the detailed route found 69 nets over the antenna rule (R31: 92),
+with 15 SRAM input pins among the pins over it (R31: 30): 5 on met3 and 10
+on met4, at pins that the global route's check had passed. The ECO gave
+them 14 buffers and the other nets 233 diodes (R32 on R31's route: 29 and
+295); with 18 repeaters and one dummy load taken out, it touched 266 cells
+and routes 293 nets again (R32: 347 and 375). The wires of 18 nets that the
+repeaters changed were taken off ahead of the check (commit 2238a8b's
+change, here run for the first time).
 
 4. Open at the time of writing
 ==============================
@@ -238,5 +251,5 @@ running when this record was written.
   0.17 ns after its own leaf's mean (section 3).
 - The global route's jumpers are not followed by the detailed route on at
   least one net (section 1); no count of such nets was made.
-- The ECO change to the antenna check (stale wires taken off first) has not
-  yet run.
+- R33's base ECO and deep detailed route were running when this record was
+  written; neither revision of R33 has reached sign-off.

@@ -66,8 +66,10 @@ clusters of each revision, which its first rip-up round did not clear, and
 it was stopped there. R33 builds both revisions at commit 2238a8b, with the buffers on the
 global routes as well: that stage placed 39% and 37% fewer diodes, and the
 base revision's global route ends with no net over the rule. R33's port
-balance moved no deep port register, and its detailed routes were running
-when last read. Neither run has a sign-off verdict, so `signoff/pending`
+balance moved no deep port register. Its base detailed route ended at 10
+violations, and its ECO found 69 nets over the antenna rule with 15 SRAM
+inputs among them (R31: 92 and 30); its base ECO and deep detailed route
+were running when last read. Neither run has a sign-off verdict, so `signoff/pending`
 keeps R29's base and R27's deep figures.
 
 The paragraphs below give the earlier runs. The newest base layout at
