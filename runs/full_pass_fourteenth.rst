@@ -26,15 +26,16 @@ round (``5_4_eco_antennas_before.log``) were read pin by pin:
    * - Figure
      - Base
      - Deep
-   * - Nets; pins
+   * - Nets; pin and layer entries (a pin over the rule on two layers
+       counts twice)
      - 92; 110
      - 85; 110
-   * - Pins by layer: met1, met2, met3, met4
+   * - Entries by layer: met1, met2, met3, met4
      - 8, 2, 80, 21
      - 7, 2, 83, 18
-   * - SRAM input pins among them
-     - 30
-     - 16
+   * - Entries at SRAM input pins
+     - 30 (29 pins)
+     - 16 (16 pins)
 
 The SRAM input pins carry a gate area of 0.06 um2 in the flow's view of the
 macro. Their side-area ratios on met3 and met4 run from 1,850 to 12,966
@@ -229,7 +230,7 @@ written.
 
 The base revision's ECO (first round) then started on cores 0 to 6. Its
 check on the detailed route found 69 nets over the antenna rule (R31: 92),
-with 15 SRAM input pins among the pins over it (R31: 30): 5 on met3 and 10
+with 15 entries at 14 SRAM input pins (R31: 30 at 29): 5 on met3 and 10
 on met4, at pins that the global route's check had passed. The ECO gave
 them 14 buffers and the other nets 233 diodes (R32 on R31's route: 29 and
 295); with 18 repeaters and one dummy load taken out, it touched 266 cells

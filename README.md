@@ -56,7 +56,7 @@ read. The detailed routes leave about 90 nets over the antenna rule after
 the global route's repair, most on met3 at almost twice the rule.
 
 Runs R32 and R33 (`runs/full_pass_fourteenth.rst`) take on those antenna
-faults. A third of the pins over the rule after R31's detailed routes were
+faults. More than a quarter of the pins over the rule after R31's detailed routes were
 SRAM inputs, at ratios that no number of diodes brings under the rule, and
 each now gets a buffer of its own beside the macro (`flow/eco_antennas.tcl`).
 R32 ran the ECO of commit b0dae6a on R31's detailed routes: its antenna
@@ -67,8 +67,8 @@ it was stopped there. R33 builds both revisions at commit 2238a8b, with the buff
 global routes as well: that stage placed 39% and 37% fewer diodes, and the
 base revision's global route ends with no net over the rule. R33's port
 balance moved no deep port register. Its base detailed route ended at 10
-violations, and its ECO found 69 nets over the antenna rule with 15 SRAM
-inputs among them (R31: 92 and 30); its base ECO and deep detailed route
+violations, and its ECO found 69 nets over the antenna rule with 14 SRAM
+input pins among them (R31: 92 and 29); its base ECO and deep detailed route
 were running when last read. Neither run has a sign-off verdict, so `signoff/pending`
 keeps R29's base and R27's deep figures.
 
