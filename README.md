@@ -56,21 +56,22 @@ read. The detailed routes leave about 90 nets over the antenna rule after
 the global route's repair, most on met3 at almost twice the rule.
 
 Runs R32 and R33 (`runs/full_pass_fourteenth.rst`) take on those antenna
-faults. More than a quarter of the pins over the rule after R31's detailed routes were
-SRAM inputs, at ratios that no number of diodes brings under the rule, and
-each now gets a buffer of its own beside the macro (`flow/eco_antennas.tcl`).
-R32 ran the ECO of commit b0dae6a on R31's detailed routes: its antenna
-rounds left no net over the rule after two rounds in either revision, but
-its routes stalled at 208 (base) and 232 (deep) router violations in two
-clusters of each revision, which its first rip-up round did not clear, and
-it was stopped there. R33 builds both revisions at commit 2238a8b, with the buffers on the
-global routes as well: that stage placed 39% and 37% fewer diodes, and the
-base revision's global route ends with no net over the rule. R33's port
-balance moved no deep port register. Its base detailed route ended at 10
-violations, and its ECO found 69 nets over the antenna rule with 14 SRAM
-input pins among them (R31: 92 and 29); its base ECO and deep detailed route
-were running when last read. Neither run has a sign-off verdict, so `signoff/pending`
-keeps R29's base and R27's deep figures.
+faults. More than a quarter of the pins over the rule after R31's detailed
+routes were SRAM inputs, at ratios that no number of diodes brings under the
+rule, and each now gets a buffer of its own beside the macro
+(`flow/eco_antennas.tcl`). R32 ran the ECO of commit b0dae6a on R31's detailed
+routes: its antenna rounds left no net over the rule after two rounds in
+either revision, but its routes stalled at 208 (base) and 232 (deep) router
+violations in two clusters of each revision, which its first rip-up round did
+not clear, and it was stopped there. R33 builds both revisions at commit
+2238a8b, with the buffers on the global routes as well: that stage placed 39%
+and 37% fewer diodes, and the base revision's global route ends with no net
+over the rule. R33's port balance moved no deep port register. Its base
+detailed route ended at 10 violations, and its ECO found 69 nets over the
+antenna rule with 14 SRAM input pins among them (R31: 92 and 29); its base ECO
+and deep detailed route were running when last read. Neither run has a
+sign-off verdict, so `signoff/pending` keeps R29's base and R27's deep
+figures.
 
 The paragraphs below give the earlier runs. The newest base layout at
 sign-off before R29 is R27's, which fails on one routing short. The last verdict without a
