@@ -57,8 +57,8 @@ the global route's repair, most on met3 at almost twice the rule.
 
 Runs R32 and R33 (`runs/full_pass_fourteenth.rst`) take on those antenna
 faults. More than a quarter of the pins over the rule after R31's detailed
-routes were SRAM inputs, at ratios that no number of diodes brings under the
-rule, and each now gets a buffer of its own beside the macro
+routes were SRAM inputs, seven of them at ratios that no number of diodes
+brings under the rule, and each now gets a buffer of its own beside the macro
 (`flow/eco_antennas.tcl`). R32 ran the ECO of commit b0dae6a on R31's detailed
 routes: its antenna rounds left no net over the rule after two rounds in
 either revision, but its routes stalled at 208 (base) and 232 (deep) router
