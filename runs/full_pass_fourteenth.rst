@@ -225,8 +225,9 @@ R33's detailed routes started at 01:05 UTC; their first rounds left 57,036
 (base; R31: 56,873) and 63,158 (deep; R31: 63,768) violations. The base
 route ended at 02:49 UTC with 10 violations after 21 rounds (57,036 /
 33,762 / 31,402 / 11,134 / 4,612 / ... / 12 / 10 / 10; R31: 1), beside
-R32's ECO until 02:14. The deep route was running when this record was
-written.
+R32's ECO until 02:14. The deep route ended at 04:11 UTC with 106
+violations after 21 rounds (63,158 / 39,028 / 37,640 / ... / 151 / 106; R31:
+92).
 
 The base revision's ECO (first round) then started on cores 0 to 6. Its
 check on the detailed route found 69 nets over the antenna rule (R31: 92),
@@ -252,5 +253,6 @@ change, here run for the first time).
   0.17 ns after its own leaf's mean (section 3).
 - The global route's jumpers are not followed by the detailed route on at
   least one net (section 1); no count of such nets was made.
-- R33's base ECO and deep detailed route were running when this record was
-  written; neither revision of R33 has reached sign-off.
+- R33's base ECO route stood at 39 violations after 17 rounds of its first
+  route when this record was written; neither revision of R33 has reached
+  sign-off.

@@ -147,3 +147,4 @@ R33,base,5_1_grt end of stage (60 SRAM-input buffers; 2903 diodes; no net over t
 R33,deep,5_1_grt end of stage (48 SRAM-input buffers; 3392 diodes; ports -0.294 to +0.656 ns),0.042,0,0.148,0,,
 R33,base,5_2_route rounds 0 to 20 (1 h 44 min; 7 threads; beside R32's ECO until 02:14),,,,,10 router,
 R33,base,5_4_eco check on the detailed route (69 nets over the antenna rule; 14 SRAM-input pins; 14 buffers; 233 diodes; 293 nets routed again),,,,,,
+R33,deep,5_2_route rounds 0 to 20 (3 h 6 min; 8 threads; beside R32's ECO until 02:14),,,,,106 router,

@@ -68,8 +68,8 @@ not clear, and it was stopped there. R33 builds both revisions at commit
 and 37% fewer diodes, and the base revision's global route ends with no net
 over the rule. R33's port balance moved no deep port register. Its base
 detailed route ended at 10 violations, and its ECO found 69 nets over the
-antenna rule with 14 SRAM input pins among them (R31: 92 and 29); its base ECO
-and deep detailed route were running when last read. Neither run has a
+antenna rule with 14 SRAM input pins among them (R31: 92 and 29); its deep
+detailed route ended at 106, and its base ECO was running when last read. Neither run has a
 sign-off verdict, so `signoff/pending` keeps R29's base and R27's deep
 figures.
 
