@@ -239,7 +239,103 @@ and routes 293 nets again (R32: 347 and 375). The wires of 18 nets that the
 repeaters changed were taken off ahead of the check (commit 2238a8b's
 change, here run for the first time).
 
-4. Open at the time of writing
+4. Run R33: the first ECO round
+===============================
+
+The base revision's first ECO route was stopped with the session that ran
+it, 17 rounds in (39 violations), after its database ahead of the route
+(``5_4_eco_groute.odb``) had been written. Both revisions' stage databases
+were kept, and at 04:39 UTC the ECO began again from them in the same
+checkout (commit 2238a8b, so that the stage stamps still held): the base
+revision's ECO route from ``5_4_eco_groute.odb`` on seven threads (cores 0
+to 6), and the deep revision's whole first ECO round from its detailed
+route on eight (cores 7 to 14).
+
+The deep revision's first round, on its detailed route with 106
+violations, took the stale wires off 31 nets, placed 32 repeaters, found 78
+nets over the antenna rule, and gave them 10 buffers at SRAM inputs and 248
+diodes; it touched 301 cells and routes 408 nets again (R32 on R31's deep
+route: 16 buffers, 425 diodes, 486 cells, 465 nets).
+
+Router violations at the end of each round of the ECO's detailed routes
+(rounds 0 to 20; each antenna round is a detailed route that begins again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Violations after each round
+     - Nets over the antenna rule after it
+   * - Base, ECO route
+     - 4,058 / 1,511 / 1,330 / 1,077 / 993 / 898 / 808 / 723 / 581 / 520 /
+       318 / 317 / 176 / 124 / 117 / 117 / 39 / 39 / 5 / 5 / 5
+     - 6
+   * - Base, antenna round 1
+     - 1,747 / 1,147 / 925 / 824 / 716 / 679 / 613 / 580 / 561 / 532 /
+       364 / 260 / 214 / 159 / 159 / 115 / 77 / 77 / 16 / 15 / 15
+     - 3
+   * - Deep, ECO route
+     - 8,641 / 4,485 / 3,982 / 3,462 / 3,149 / 2,949 / 2,735 / 2,483 /
+       1,975 / 1,782 / 1,322 / 833 / 751 / 608 / 553 / 545 / 487 / 791 /
+       233 / ...
+     - not yet read
+
+The base revision's rounds repeat those of the stopped route up to its
+17th (39), which is the expected result at a fixed thread count. Each of
+the base revision's routes took about 50 minutes; the deep revision's
+rounds took 4 to 9 minutes each, mostly on one or two threads
+(cpu time 18 min 30 s for 8 min 44 s elapsed in round 8).
+
+5. Cell density in band 2
+=========================
+
+The cell area of R33's ``5_route.odb`` was read in 40 um squares by an
+OpenROAD Python session (logic cells against all standard cells, fill and
+decap counting as free; squares less than half covered by rows left out):
+
+- Band 2 (y 960 to 1,320 um) stands at 54 to 60% a row of squares in the
+  base revision and at 57 to 67% in the deep revision, whose notch takes
+  part of the band; outside y 920 to 1,320 um every row stands below 30%.
+- Squares over 70%: 44 of 1,091 (base) and 113 of 1,053 (deep); over 80%:
+  5 and 21. The densest deep squares are the zoom view's CIC at the east
+  edge (x 2,960, y 1,080: 97.2%), the west edge of band 2 (x 0, y 1,120:
+  91.5%) and the zoom view's half-band filter (x 2,200, y 1,040: 85.9%).
+  Band 2's squares average 55.9% (base) and 61.2% (deep).
+
+R33's deep detailed route left its 106 violations in four boxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - Violations
+     - Densest square, mean of the box's squares
+   * - x 80 to 200, y 1,000 to 1,200
+     - 45
+     - 86.1%, 66.7%
+   * - x 2,080 to 2,240, y 880 to 1,000
+     - 36
+     - 61.8%, 44.2%
+   * - x 2,880 to 3,000, y 1,080 to 1,120
+     - 11
+     - 97.2%, 73.5%
+   * - x 1,280 to 1,400, y 1,000 to 1,080
+     - 8
+     - 77.9%, 64.4%
+
+Three of the boxes, with 64 of the violations, hold squares well above the
+band's mean; the fourth, with 36, does not. Of R32's ECO clusters (section
+2), the deep ones lie in dense squares (x 200 to 320 um reaches 86.7%, mean
+62.9%; x 1,280 to 1,360 um 77.9%, mean 63.7%), and the base one does not
+(x 1,080 to 1,320 um, y 960 to 1,120 um: 67.6%, mean 54.9%). Density is
+therefore a cause of most of the faults but not of all; the others' cause
+was not found.
+
+The global placement stops at an overflow of 0.22 (``flow/place.mk``), and
+legalization keeps the peaks that it leaves. Spreading band 2's cells
+towards its mean density needs a new placement; it is not part of R33.
+
+6. Open at the time of writing
 ==============================
 
 - Neither revision has a sign-off verdict from R32 or R33;
