@@ -6,11 +6,11 @@
 # layout, each time before the diode repair. Each SRAM input pin carries a
 # gate area of 0.06 um2 in the flow's view of the macro (flow.mk), so a long
 # met3 or met4 run into it has a side-area ratio far above the rule. The
-# rule for a metal with
-# a diode rises only to 11,600 at 22.5 um2 of diffusion, and on R31's base
-# layout 30 of the 110 pins over the rule after detailed routing were SRAM
-# inputs at ratios of 1,850 to 12,966, seven of them above 11,600. No number
-# of diodes can mend those: the global-route repair had already stacked up
+# rule for a metal with a diode rises only to 11,600 at 22.5 um2 of
+# diffusion, and on R31's base layout 30 of the 110 pin and layer entries
+# over the rule after detailed routing, at 29 pins, were SRAM inputs, at
+# ratios of 1,850 to 12,966, seven of them above 11,600. No number of
+# diodes can mend those: the global-route repair had already stacked up
 # to eleven diodes beside such pins, and the ECO's antenna rounds added more
 # to main_view/hist_memory3/net2093 (addr0[0], 11,745 against 9,407 after
 # the second round) while their detailed routes stalled between 160 and 400

@@ -97,8 +97,9 @@ proc legalize_diodes {} {
 # macro (eco_antennas.tcl): no number of diodes brings such a pin under the
 # rule, and on R31's base layout the global-route repair had stacked up to
 # eleven diodes beside such pins, which still broke the rule after detailed
-# routing (30 of 110 pins over it). The buffers go in inside an incremental
-# route, which leaves nets made before it opens without a guide.
+# routing (29 SRAM input pins, 30 of 110 pin and layer entries over it).
+# The buffers go in inside an incremental route, which leaves nets made
+# before it opens without a guide.
 set grt_antenna_report $::env(REPORTS_DIR)/grt_antennas_before.log
 if {[check_antennas -report_file $grt_antenna_report] > 0} {
     source $::env(FLOW_DIR)/eco_antennas.tcl
