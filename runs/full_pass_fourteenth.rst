@@ -274,11 +274,18 @@ Router violations at the end of each round of the ECO's detailed routes
      - 1,747 / 1,147 / 925 / 824 / 716 / 679 / 613 / 580 / 561 / 532 /
        364 / 260 / 214 / 159 / 159 / 115 / 77 / 77 / 16 / 15 / 15
      - 3
+   * - Base, antenna round 2
+     - 1,104 / ... / 252 / 577 / 161 / 132 after round 19, when last read
+       at 08:28 UTC
+     - not reached
    * - Deep, ECO route
      - 8,641 / 4,485 / 3,982 / 3,462 / 3,149 / 2,949 / 2,735 / 2,483 /
        1,975 / 1,782 / 1,322 / 833 / 751 / 608 / 553 / 545 / 487 / 791 /
-       233 / ...
-     - not yet read
+       233 / 220 / 109
+     - 8
+   * - Deep, antenna round 1
+     - 2,062 / ... / 461 / 460 after round 11, when last read at 08:28 UTC
+     - not reached
 
 The base revision's rounds repeat those of the stopped route up to its
 17th (39), which is the expected result at a fixed thread count. Each of
@@ -286,8 +293,8 @@ the base revision's routes took about 50 minutes; the deep revision's
 rounds took 4 to 9 minutes each, mostly on one or two threads
 (cpu time 18 min 30 s for 8 min 44 s elapsed in round 8).
 
-5. Cell density in band 2
-=========================
+5. Cell density in band 2 (probe P33)
+=====================================
 
 The cell area of R33's ``5_route.odb`` was read in 40 um squares by an
 OpenROAD Python session (logic cells against all standard cells, fill and
@@ -331,24 +338,82 @@ band's mean; the fourth, with 36, does not. Of R32's ECO clusters (section
 therefore a cause of most of the faults but not of all; the others' cause
 was not found.
 
-The global placement stops at an overflow of 0.22 (``flow/place.mk``), and
-legalization keeps the peaks that it leaves. Spreading band 2's cells
-towards its mean density needs a new placement; it is not part of R33.
+The same squares were read on the deep revision's databases of the earlier
+stages, by a Tcl session of OpenROAD, as cell area against the rows' area
+(taps counting as free, so the figures differ a little from the ones
+above), with the cells counted by kind:
 
-6. Open at the time of writing
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Squares over 70% / 80%
+     - Densest
+     - Cells added (kind)
+   * - ``3_place``
+     - 24 / 1
+     - 96.8%
+     - 64,888 logic, 4,297 buffers, 988 clock cells
+   * - ``4_cts``
+     - 71 / 10
+     - 97.0%
+     - 1,722 clock cells, 667 delay cells, 119 buffers
+   * - ``5_1_grt``
+     - 117 / 20
+     - 97.6%
+     - 3,392 diodes, 859 buffers, 492 delay cells, 192 clock cells
+
+So the squares over 70% come mostly from what the tree and global-route
+stages insert, each cell legalized next to the pins that it serves, and not
+from the placement itself. Padding, as a probe on the deep ``3_place``
+database, each cell that stands in a square over 70%, 60% or 55% by one site
+on both sides and legalizing again left 17, 16 and 18 squares over 70% (max
+displacement 31 to 40 um, wire length up to 3% longer): it does not thin the
+band, which averages about 61%, and it comes before the cells that make the
+peaks. The global placement stops at an overflow of 0.22
+(``flow/place.mk``). A cure needs a new placement and tree; it is not part
+of R33.
+
+6. Probe P34: the deep port registers read again
+================================================
+
+The leaf search of ``flow/port_balance.tcl`` was copied into a session that
+loads the deep ``5_1_grt.odb`` with the constraints that the stage itself
+uses (``5_1_grt.sdc``, written by the tree stage), reads the global route's
+guides back and estimates parasitics from them. It read the eight late port
+registers at -0.672 to -0.360 ns from the mean (the stage's own report:
++0.384 to +0.658 ns), and their nearest leaves at similar offsets, so the
+two sessions' means lie about 1.2 ns apart. Which of them is true was not
+established, and no fix was made: sign-off's own reading on a final deep
+layout decides. The group step, which could hold the registers back without
+trying a leaf, does not apply to them: each belongs to a leaf group of 40 to
+58 registers with one or two port registers, under the half that the step
+needs.
+
+7. End of R33
+=============
+
+Each antenna round raised the router's violations where it cleared nets
+over the rule: the base revision went from 5 violations with 6 nets over
+the rule after its ECO route, to 15 with 3 after the first antenna round,
+and stood at 132 late in the second. The machine that held R33's build
+folder was replaced before either revision's first ECO round ended, and
+its databases were lost. R33 has no final layout and no sign-off verdict.
+
+8. Open at the time of writing
 ==============================
 
 - Neither revision has a sign-off verdict from R32 or R33;
   ``signoff/pending`` keeps R29's base and R27's deep figures.
+- The ECO's antenna rounds each begin a detailed route of 21 rounds again
+  (about 50 minutes on the base revision) and, in R33 as in R32, leave more
+  router violations than they began with.
 - R32's ECO routes stall at about 200 router violations in two clusters of
-  each revision, which the first rip-up round does not clear; their cause
-  was not established (section 2). R31's first ECO route, with fewer
-  diodes and fewer nets routed again, ended at 33.
+  each revision, which the first rip-up round does not clear (section 2).
+  Band 2's cell density explains most of R33's deep faults but neither the
+  deep box at x 2,080 to 2,240 um nor R32's base cluster (section 5).
 - The deep revision's port registers, -0.294 to +0.656 ns about the mean,
-  are not mended by the port balance; each late one also stands up to
-  0.17 ns after its own leaf's mean (section 3).
+  are not mended by the port balance, and two readings of the same
+  database disagree by about 1.2 ns on where they stand (sections 3 and 6).
 - The global route's jumpers are not followed by the detailed route on at
   least one net (section 1); no count of such nets was made.
-- R33's base ECO route stood at 39 violations after 17 rounds of its first
-  route when this record was written; neither revision of R33 has reached
-  sign-off.
