@@ -148,3 +148,11 @@ R33,deep,5_1_grt end of stage (48 SRAM-input buffers; 3392 diodes; ports -0.294 
 R33,base,5_2_route rounds 0 to 20 (1 h 44 min; 7 threads; beside R32's ECO until 02:14),,,,,10 router,
 R33,base,5_4_eco check on the detailed route (69 nets over the antenna rule; 14 SRAM-input pins; 14 buffers; 233 diodes; 293 nets routed again),,,,,,
 R33,deep,5_2_route rounds 0 to 20 (3 h 6 min; 8 threads; beside R32's ECO until 02:14),,,,,106 router,
+R33,base,5_4_eco first ECO route rounds 0 to 20 (6 nets over the antenna rule after it),,,,,5 router,
+R33,base,5_4_eco first antenna round's route (3 nets over the antenna rule after it),,,,,15 router,
+R33,base,5_4_eco second antenna round's route after round 19 (last read; databases lost with the machine),,,,,132 router,
+R33,deep,5_4_eco check on the detailed route (78 nets over the antenna rule; 10 SRAM-input buffers; 248 diodes; 32 repeaters; 408 nets routed again),,,,,,
+R33,deep,5_4_eco first ECO route rounds 0 to 20 (8 nets over the antenna rule after it),,,,,109 router,
+R33,deep,5_4_eco first antenna round's route after round 11 (last read; databases lost with the machine),,,,,460 router,
+P33,deep,5_route cell density in 40 um squares (band 2 mean 61.2%; 113 squares over 70%; densest 97.2%),,,,,,
+P34,deep,5_1_grt port registers read with 5_1_grt.sdc and read-back guides (-0.672 to -0.360 ns from the mean; stage report +0.384 to +0.658 ns),,,,,,
