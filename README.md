@@ -36,13 +36,19 @@ pass stands in `signoff/pending` with the figure of the run named.
   table and transform, setup at ss -0.568 ns on the record port's path to
   rec_tready, 54 pins over the slew limit at ss, port-register skew of
   0.675 ns and clock-pin slew of 229.31 ps at tt.
-- **Run R33** (`runs/full_pass_fourteenth.rst`) builds both revisions from
-  the present RTL with the flow of commit 2238a8b: clock leaves split before
+- **Last finished layouts.** Base: run R29, flow of commit e13d383, the
+  present RTL (signed off as above). Deep: run R28
+  (`runs/full_pass_tenth.rst`), flow of commit 93f8fa8, the RTL before the
+  register domain's mend: a final layout with no router violation, never
+  taken through sign-off.
+- **Run R33** (`runs/full_pass_fourteenth.rst`) built both revisions from
+  the present RTL with the flow of commit 2238a8b (clock leaves split before
   the upper levels are rebuilt, buffers at the SRAM inputs that break the
-  antenna rule, and ECO repeaters on long routes over the slew limit. Both
-  revisions are routed in detail (10 and 106 router violations) and were in
-  the antenna rounds of their first ECO round when this was written (5 and
-  109 violations after the ECO route); neither has a sign-off verdict.
+  antenna rule, ECO repeaters on long routes over the slew limit) as far as
+  the antenna rounds of the first ECO round. Its databases were lost with
+  the machine that held them; it has no final layout and no verdict.
+- **Run R34** (`runs/full_pass_fifteenth.rst`) builds both revisions again
+  from an empty build folder at commit e6f99c3, whose flow is R33's.
 
 Open beyond those:
 
@@ -58,8 +64,9 @@ Open beyond those:
   synthesis).
 - Most of the router's faults gather in band 2's densest squares: in R33's
   deep revision, 40 um squares reach 97% of cell area where the band
-  averages 61%, since the global placement stops at an overflow of 0.22;
-  64 of the detailed route's 106 violations lie in such squares.
+  averages 61%, mostly from the cells that the tree and global-route
+  stages insert beside the pins they serve; 64 of the detailed route's 106
+  violations lie in such squares (probe P33).
 - The hand-off views in `handoff/` and release 1.0, which wait for both
   revisions from one build.
 
