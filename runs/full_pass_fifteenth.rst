@@ -16,3 +16,68 @@ Synthesis ran once, from 19:34 UTC, 30 December, and took about 2.5 minutes;
 from 19:37 UTC the base revision runs on seven threads (cores 0 to 6) and
 the deep revision on eight (cores 7 to 14), each to its final layout
 (``make -f flow/flow.mk flow-final``).
+
+1. Up to the detailed route
+===========================
+
+Every stage repeated R33's figures where both were read: at the end of the
+global-route stage setup at ss +1.056 ns (base) and +0.042 ns (deep), hold
+at ff +0.150 and +0.148 ns, 5 and 78 slew violations, 60 and 48 buffers at
+SRAM inputs, clk_core's leaf groups spread 2.371 to 1.561 ns (base) and
+3.506 to 2.902 ns (deep) by the balance. The tree stage took 12 min 30 s
+(base) and 12 min 42 s (deep), the global-route stage 50 min and 59 min.
+
+.. list-table:: Detailed route, 21 rounds
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Deep
+   * - Violations after each round
+     - 57,036 / 33,762 / 31,402 / 11,134 / 4,612 / 2,600 / 1,675 / 1,307 /
+       1,030 / 577 / 320 / 183 / 76 / 56 / 49 / 48 / 48 / 48 / 12 / 10 / 10
+     - 63,158 / 39,028 / 37,640 / 16,975 / 8,446 / 5,823 / 4,456 / 3,560 /
+       2,985 / 2,258 / 1,405 / ... (round 10 at 00:55 UTC)
+   * - Time, threads
+     - 2 h 55 min, 7 (R33: 1 h 44 min)
+     - over 3 h 40 min at round 10, 8 (R33: 3 h 6 min in all)
+
+The base revision's route repeats R33's round by round, to its 10
+violations; both runs' figures are the same at the same thread count, and
+on this machine the rounds took about 1.7 times as long.
+
+2. Base revision, first ECO round
+=================================
+
+The ECO's check on the detailed route repeated R33's: the stale wires of 18
+nets taken off, 69 nets over the antenna rule, 14 buffers at SRAM inputs,
+266 cells touched, 101 clock nets beside them and 293 nets routed again.
+Its first ECO route went 4,662 / 1,511 / 1,330 / 1,077 / 993 / 898 / 808 /
+723 / 581 after nine rounds at 00:55 UTC (R33's record: 4,058 after round 0,
+the same figures from round 1).
+
+3. Probe P35: the antenna repair on a routed layout
+===================================================
+
+R33's antenna rounds each began a detailed route again at 1,000 to 2,000
+violations for a few nets' diodes (``runs/full_pass_fourteenth.rst``,
+section 4), and the flow's own antenna round of run R23 moved 226 cells.
+A probe loaded R34's base ``5_route.odb`` by itself and ran the ECO's
+antenna repair (``repair_antennas -ratio_margin 30``) once with every cell
+free and once with every placed cell locked, to count the cells that the
+repair moves. Both stopped in the repair's own placement of its diodes
+(DPL-0036, detailed placement failed) before any count: the probe had left
+out the flow's set-up ahead of a legalization (``flow/pre_legalize.tcl``:
+the notch eviction and the channel blockages made soft). It answers
+nothing yet; it must run again with that set-up.
+
+4. Open at the time of writing
+==============================
+
+- R34's base revision is in its first ECO route and its deep revision in
+  its detailed route; neither has a final layout or a sign-off verdict.
+  Going by R33, the ECO's antenna rounds are expected to raise the base
+  revision's violations again; the deep revision's detailed route alone
+  has already run longer than R33's whole one.
+- Whether the antenna repair moves placed cells under their wires (probe
+  P35) is not yet known.

@@ -156,3 +156,8 @@ R33,deep,5_4_eco first ECO route rounds 0 to 20 (8 nets over the antenna rule af
 R33,deep,5_4_eco first antenna round's route after round 11 (last read; databases lost with the machine),,,,,460 router,
 P33,deep,5_route cell density in 40 um squares (band 2 mean 61.2%; 113 squares over 70%; densest 97.2%),,,,,,
 P34,deep,5_1_grt port registers read with 5_1_grt.sdc and read-back guides (-0.672 to -0.360 ns from the mean; stage report +0.384 to +0.658 ns),,,,,,
+R34,base,5_1_grt end of stage (60 SRAM-input buffers; as R33),1.056,0,0.150,0,,
+R34,deep,5_1_grt end of stage (48 SRAM-input buffers; as R33),0.042,0,0.148,0,,
+R34,base,5_2_route rounds 0 to 20 (2 h 55 min; 7 threads; as R33 round by round),,,,,10 router,
+R34,base,5_4_eco first ECO route after round 8 (when last read; 293 nets routed again),,,,,581 router,
+R34,deep,5_2_route after round 10 (when last read; 8 threads),,,,,1405 router,
