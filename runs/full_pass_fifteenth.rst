@@ -37,12 +37,13 @@ SRAM inputs, clk_core's leaf groups spread 2.371 to 1.561 ns (base) and
      - 57,036 / 33,762 / 31,402 / 11,134 / 4,612 / 2,600 / 1,675 / 1,307 /
        1,030 / 577 / 320 / 183 / 76 / 56 / 49 / 48 / 48 / 48 / 12 / 10 / 10
      - 63,158 / 39,028 / 37,640 / 16,975 / 8,446 / 5,823 / 4,456 / 3,560 /
-       2,985 / 2,258 / 1,405 / ... (round 10 at 00:55 UTC)
+       2,985 / 2,258 / 1,405 / 818 / 577 / 500 / 487 / 373 / 279 / 495 /
+       253 / 151 / 106
    * - Time, threads
      - 2 h 55 min, 7 (R33: 1 h 44 min)
-     - over 3 h 40 min at round 10, 8 (R33: 3 h 6 min in all)
+     - 5 h 15 min, 8 (R33: 3 h 6 min)
 
-The base revision's route repeats R33's round by round, to its 10
+Each revision's route repeats R33's round by round, to its 10 and 106
 violations; both runs' figures are the same at the same thread count, and
 on this machine the rounds took about 1.7 times as long.
 
@@ -53,8 +54,10 @@ The ECO's check on the detailed route repeated R33's: the stale wires of 18
 nets taken off, 69 nets over the antenna rule, 14 buffers at SRAM inputs,
 266 cells touched, 101 clock nets beside them and 293 nets routed again.
 Its first ECO route went 4,662 / 1,511 / 1,330 / 1,077 / 993 / 898 / 808 /
-723 / 581 after nine rounds at 00:55 UTC (R33's record: 4,058 after round 0,
-the same figures from round 1).
+723 / 581 / 520 / 318 / 317 / 176 / 124 / 117 / 117 / 39 / 39 / 5 / 5 / 5
+(R33's record: 4,058 after round 0, the same figures from round 1), and
+its antenna rounds began at 02:20 UTC. The deep revision's ECO began at
+about the same time.
 
 3. Probe P35: the antenna repair on a routed layout
 ===================================================
@@ -62,22 +65,46 @@ the same figures from round 1).
 R33's antenna rounds each began a detailed route again at 1,000 to 2,000
 violations for a few nets' diodes (``runs/full_pass_fourteenth.rst``,
 section 4), and the flow's own antenna round of run R23 moved 226 cells.
-A probe loaded R34's base ``5_route.odb`` by itself and ran the ECO's
-antenna repair (``repair_antennas -ratio_margin 30``) once with every cell
-free and once with every placed cell locked, to count the cells that the
-repair moves. Both stopped in the repair's own placement of its diodes
-(DPL-0036, detailed placement failed) before any count: the probe had left
-out the flow's set-up ahead of a legalization (``flow/pre_legalize.tcl``:
-the notch eviction and the channel blockages made soft). It answers
-nothing yet; it must run again with that set-up.
+A probe loaded R34's base ``5_route.odb`` by itself, took the fill cells
+out and set up the legalization as the flow does (``flow/pre_legalize.tcl``),
+and ran the ECO's antenna repair (``repair_antennas -ratio_margin 30``) on
+one thread, to count what the repair changes. Two first tries stopped in
+the repair's own diode placement (DPL-0036), the first without that set-up
+and the second with the fill cells still in.
+
+.. list-table:: Antenna repair on R34's base detailed route, every cell free
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Nets over the rule (the antenna checker); the repair's own count
+     - 69 nets, 86 pins; 137 violations (GRT-0012)
+   * - Diodes placed; cells that were there moved
+     - 364; 0
+   * - Nets of two pins or more without wires, before and after
+     - 0; 154
+   * - Placement check after the repair
+     - fails: padding of 3 sine-table cells (DPL-0011)
+   * - Nets over the rule after it, on the wires left
+     - 0
+   * - Time
+     - 120 s
+
+The repair moves no placed cell, so that cause of the antenna rounds'
+restart counts is ruled out for this layout. It takes the wires off 154
+nets, more than twice the 69 that the checker lists, and each is then
+routed again from its guides; why the other 85 lose theirs was not read.
+A run with every placed cell locked had not ended when this was written.
 
 4. Open at the time of writing
 ==============================
 
-- R34's base revision is in its first ECO route and its deep revision in
-  its detailed route; neither has a final layout or a sign-off verdict.
+- R34's base revision is in the antenna rounds of its first ECO round and
+  its deep revision in its first ECO round; neither has a final layout or a
+  sign-off verdict.
   Going by R33, the ECO's antenna rounds are expected to raise the base
-  revision's violations again; the deep revision's detailed route alone
-  has already run longer than R33's whole one.
-- Whether the antenna repair moves placed cells under their wires (probe
-  P35) is not yet known.
+  revision's violations again; the deep revision's detailed route took
+  5 h 15 min on this machine.
+- Why the antenna repair takes the wires off 154 nets for 69 over the rule,
+  and whether that makes the antenna rounds' routes begin again at 1,000
+  to 2,000 violations (probe P35).

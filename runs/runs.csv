@@ -159,5 +159,6 @@ P34,deep,5_1_grt port registers read with 5_1_grt.sdc and read-back guides (-0.6
 R34,base,5_1_grt end of stage (60 SRAM-input buffers; as R33),1.056,0,0.150,0,,
 R34,deep,5_1_grt end of stage (48 SRAM-input buffers; as R33),0.042,0,0.148,0,,
 R34,base,5_2_route rounds 0 to 20 (2 h 55 min; 7 threads; as R33 round by round),,,,,10 router,
-R34,base,5_4_eco first ECO route after round 8 (when last read; 293 nets routed again),,,,,581 router,
-R34,deep,5_2_route after round 10 (when last read; 8 threads),,,,,1405 router,
+R34,base,5_4_eco first ECO route rounds 0 to 20 (293 nets routed again; as R33 from round 1),,,,,5 router,
+R34,deep,5_2_route rounds 0 to 20 (5 h 15 min; 8 threads; as R33 round by round),,,,,106 router,
+P35,base,5_route antenna repair alone (69 nets over the rule; 364 diodes; 0 placed cells moved; 154 nets lose their wires),,,,,,

@@ -50,9 +50,9 @@ pass stands in `signoff/pending` with the figure of the run named.
 - **Run R34** (`runs/full_pass_fifteenth.rst`) builds both revisions again
   from an empty build folder at commit e6f99c3, whose flow is R33's, and
   repeats R33's figures. When this was written the base revision was in
-  its first ECO route (581 violations after nine rounds; detailed route 10)
-  and the deep revision in its detailed route (1,405 after eleven rounds);
-  neither had a final layout or a verdict.
+  the antenna rounds of its first ECO round (detailed route 10 violations,
+  ECO route 5) and the deep revision in its first ECO round (detailed route
+  106); neither had a final layout or a verdict.
 
 Open beyond those:
 
