@@ -94,7 +94,9 @@ The repair moves no placed cell, so that cause of the antenna rounds'
 restart counts is ruled out for this layout. It takes the wires off 154
 nets, more than twice the 69 that the checker lists, and each is then
 routed again from its guides; why the other 85 lose theirs was not read.
-A run with every placed cell locked had not ended when this was written.
+With every placed cell locked, the same repair stopped in its own diode
+placement (DPL-0036, detailed placement failed), so locking the cells is
+not a way to run it.
 
 4. Open at the time of writing
 ==============================
