@@ -74,9 +74,20 @@ detailed_route {*}$route_arguments
 # padding check after fill, so the padding is set ahead of them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Each antenna round repairs the nets over the rule, with the ratio margin of
-# eco.tcl's diodes, and routes again, until none is over it or three rounds
-# have run.
+# Each antenna round repairs the nets over the rule and routes again, until
+# none is over it or three rounds have run. The repair's ratio margin chooses
+# the nets as well as sizing their diodes: every net within the margin of the
+# rule gets diodes and loses its wires, to be routed again from its guides.
+# With eco.tcl's margin of 30%, the repair on R34's base detailed route took
+# the wires off 154 nets for the 69 over the rule (probe P35). On the
+# platform's small example block, routed clean, a margin of 90% took them
+# off 36 nets, none over the rule, and added 45 diodes; a detailed route
+# then stood at 185 violations after its first round, against 32 with the
+# wires alone taken off 35 nets and 7 with nothing changed (probe P36). R33's
+# antenna rounds began their routes again at 1,000 to 2,000 violations for 6
+# and 3 nets over the rule. So the rounds repair without a margin, which
+# touches only the nets over the rule; a net that its new route takes over
+# the rule again is repaired in the next round.
 proc antenna_rounds {label} {
     global reports eco_stage no_access_pins released route_arguments
     set antenna_rounds 3
@@ -86,7 +97,7 @@ proc antenna_rounds {label} {
         if {$violations == 0 || $round > $antenna_rounds} {
             break
         }
-        if {![repair_antennas -ratio_margin 30]} {
+        if {![repair_antennas -ratio_margin 0]} {
             utl::warn FLW 968 "Antenna repair added no diode, $violations nets stay over the rule."
             break
         }
