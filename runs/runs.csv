@@ -162,3 +162,8 @@ R34,base,5_2_route rounds 0 to 20 (2 h 55 min; 7 threads; as R33 round by round)
 R34,base,5_4_eco first ECO route rounds 0 to 20 (293 nets routed again; as R33 from round 1),,,,,5 router,
 R34,deep,5_2_route rounds 0 to 20 (5 h 15 min; 8 threads; as R33 round by round),,,,,106 router,
 P35,base,5_route antenna repair alone (69 nets over the rule; 364 diodes; 0 placed cells moved; 154 nets lose their wires),,,,,,
+R35,base,5_1_grt end of stage (7 threads; as R34),1.056,0,0.150,0,,
+R35,base,5_2_route rounds 0 to 20 (1 h 45 min; 15 threads; as R34 round by round),,,,,10 router,
+R35,base,5_4_eco first ECO route rounds 0 to 20 (1 h 49 min; 15 threads; as R34),,,,,5 router,
+R35,base,5_4_eco first antenna round without margin (6 nets; 7 diodes; 695 after round 0; 270 after round 7 when last read),,,,,,
+P36,gcd,5_2_route antenna repair with margin 90 on a clean route (36 nets lose wires; 45 diodes; 185 after round 0; unchanged route 7),,,,,,

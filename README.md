@@ -47,12 +47,25 @@ pass stands in `signoff/pending` with the figure of the run named.
   antenna rule, ECO repeaters on long routes over the slew limit) as far as
   the antenna rounds of the first ECO round. Its databases were lost with
   the machine that held them; it has no final layout and no verdict.
-- **Run R34** (`runs/full_pass_fifteenth.rst`) builds both revisions again
+- **Run R34** (`runs/full_pass_fifteenth.rst`) built both revisions again
   from an empty build folder at commit e6f99c3, whose flow is R33's, and
-  repeats R33's figures. When this was written the base revision was in
-  the antenna rounds of its first ECO round (detailed route 10 violations,
-  ECO route 5) and the deep revision in its first ECO round (detailed route
-  106); neither had a final layout or a verdict.
+  repeated R33's figures as far as the first ECO round. Its databases were
+  lost as R33's were; it has no final layout and no verdict.
+- **Run R35** (`runs/full_pass_sixteenth.rst`) builds the base revision
+  again from an empty build folder at commit a4deb95, with the ECO of
+  commit e3f968b, whose antenna rounds repair without a ratio margin (the
+  margin of 30% had taken the wires off every net within 30% of the rule,
+  probes P35 and P36). Its detailed route repeats R34's (10 violations).
+  The deep revision was not built in R35: its detailed route alone took
+  5 h 15 min in R34.
+  When this was written its base revision was in the first antenna round
+  of its first ECO round (ECO route 5 violations, 6 nets over the antenna
+  rule, whose route began again at 695 violations against R33's 1,747);
+  it had no final layout and no verdict.
+- **Both revisions from one netlist.** A deep layout of the present RTL
+  must still be built, from the netlist of the same commit (R35's has the
+  SHA-256 digest given in its record), and both revisions taken through
+  sign-off.
 
 Open beyond those:
 
